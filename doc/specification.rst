@@ -1,0 +1,595 @@
+.. ------------------------------------------------------------------
+.. specification.rst
+.. Texel-ETA block specification
+.. ------------------------------------------------------------------
+
+==========================================
+Texel-ETA envelope timing and gain aligner
+==========================================
+
+1 Overview
+==========
+
+Texel-ETA drives the envelope-tracking supply of one uplink transmit chain
+in step with its RF signal. It forms the magnitude of the reference I/Q
+stream, shapes it through a 256-entry table with linear interpolation,
+delays it by a programmed integer and fractional number of samples and
+drives a 16-bit envelope DAC. On a trigger it captures 2,048 samples of
+reference, envelope and feedback-receiver data. A fixed-schedule
+adaptation engine then uses the capture to step the envelope delay, the
+RF-path delay estimate and sixteen segment gains, and rewrites the shadow
+shaping table, which swaps in at the next capture boundary.
+
+The transceiver holds two instances. Each is one flat ASAP7 block of about
+50,000 placed cells and seven SRAM macros, clocked at 1.0625 GHz (941 ps)
+in its core domain (``clk``) and at 100 MHz in its control-ring domain
+(``ring_clk``). The two clocks are asynchronous.
+
+The block is built from the units listed below. Each is one module in
+``rtl/``.
+
+============================  ==================================================
+Unit                          Function
+============================  ==================================================
+texel_eta                     top level, port registers, set and mark logic
+env_magnitude                 squares, sum, square root, round to U0.16
+env_shaper                    table read, linear interpolation, live gating
+shaping_tables                two sram_256x32, shadow write port, readback
+env_int_delay                 16-sample delay line, tap 0 to 15
+farrow_cubic                  cubic Lagrange Farrow (envelope, feedback I and Q)
+capture                       trigger, boundary, stream packing, five macros
+sample_fetch                  capture readback, weighting FIR, differences
+adapt_sequencer               iteration schedule, update phase, table rewrite
+lane_regfile                  32 x 32-bit register file, bypass
+mac_lane                      16x16 multiply, 32-bit saturating accumulate
+ring_node                     ring packet framing, decode, read replacement
+ring_regs                     configuration, status, split-transaction registers
+cdc_bundle, cdc_toggle        qualified and toggle crossings
+sram_256x128, sram_256x32     macro wrappers (fakeram_256x128, fakeram7_256x32)
+clock_gate                    ICG wrapper, test enable on ``scan_en``
+sync_2ff, reset_sync          synchronizers
+============================  ==================================================
+
+2 Number formats and narrowing
+==============================
+
+All arithmetic is two's complement fixed point. The formats used at the
+block's boundary and between units are listed below.
+
+=====================  ============  =====================================
+Quantity               Format        Notes
+=====================  ============  =====================================
+ref_i, ref_q           Q1.15         signed 16 bit
+fb_i, fb_q             Q1.11         signed 12 bit
+magnitude              U0.16         index = bits 15:8, fraction = 7:0
+table value            U16           envelope code
+table slope            S16           value(k+1) minus value(k)
+env_data               U16           envelope DAC code
+segment gain g         Q2.14         unity is 16384
+target gain gt         Q2.14
+gain step mu_g         Q0.15         0 to 32767
+delay step mu_d        Q0.15         0 to 32767
+envelope delay E       U14           1/1024-sample units, 0 to 16383
+RF-path delay R        U16           1/1024-sample units, 3073 to 64512
+Farrow weights P1..P3  U15           mu^k/6 in units of 2^-17
+=====================  ============  =====================================
+
+Every narrowing rounds to nearest with ties toward plus infinity and then
+saturates to the target range. Written as integer operations,
+
+* ``rnd(x, s) = (x + 2^(s-1)) >> s`` for a shift ``s`` of at least 1, with
+  an arithmetic shift, and ``rnd(x, 0) = x``;
+* ``sat(x, lo, hi)`` clamps ``x`` to the range;
+* ``sat16(x)`` is ``sat(x, -32768, 32767)``, ``sat32(x)`` is
+  ``sat(x, -2^31, 2^31 - 1)`` and ``satu16(x)`` is ``sat(x, 0, 65535)``.
+
+Intermediate sums are wide enough that nothing wraps before a saturation.
+
+3 Envelope path
+===============
+
+3.1 Samples, sets and marks
+---------------------------
+
+A reference sample is taken into the input register on every ``clk`` edge
+and carries ``ref_valid`` with it. Every pipeline stage advances on every
+cycle, so the latency in cycles is fixed. Valid samples are numbered from
+0 by a 16-bit reference counter that ``rst_n`` clears and nothing else
+restarts. The delay line and the Farrow history advance only on valid
+samples, so delays are counted in samples.
+
+Each sample also carries a set bit and a mark bit. The set bit selects the
+table macro and the delay parameters that the sample uses at every stage.
+The mark bit flags the first sample of a capture (section 4.1). When a
+pending set exists at the boundary, the marked sample and every later one
+carry the inverted set bit, so that no sample mixes two sets. A third bit,
+``live``, is 0 for every sample from ``rst_n`` until the first marked
+sample that starts a new set, and 1 from that sample on.
+
+After ``rst_n`` the set bit is 0, so TABLE_A is active and TABLE_B is the
+shadow. A swap inverts the set bit, so the two macros exchange roles at
+every swap.
+
+3.2 Magnitude
+-------------
+
+For a valid sample ``(i, q)``:
+
+* ``S = i*i + q*q`` (at most 2^31);
+* ``r = isqrt(16 * S)``, the integer square root, 18 bits;
+* ``mag = min((r + 1) >> 1, 65535)``, so that ``mag`` is the magnitude in
+  U0.16 rounded to nearest, ties toward plus infinity, and saturated;
+* ``index = mag >> 8`` and ``frac = mag & 255``.
+
+3.3 Shaping
+-----------
+
+The table word at ``index`` of the macro selected by the sample's set bit
+is ``{slope[31:16], value[15:0]}``. The shaped sample is
+
+``e = satu16(value + rnd(slope * frac, 8))``
+
+for a live sample, and 0 for a sample that is not live. The table macros
+are not reset, so the first shaped value that can reach the DAC is the
+first live one.
+
+3.4 Integer delay
+-----------------
+
+The delay line holds the last 16 shaped valid samples. ``rst_n`` clears it
+to zero. Sample ``n`` (counted among valid samples) takes the tap
+``t[n] = e[n - D]``, where ``D`` (0 to 15) belongs to sample ``n``'s set and
+``e[m] = 0`` for ``m`` before the first valid sample after ``rst_n``. The
+line holds shaped samples as they were computed, so after a swap the first
+samples of the new set can read samples shaped by the old table and
+delayed under the old ``D``. Nothing is flushed at a swap.
+
+3.5 Fractional delay (Farrow)
+-----------------------------
+
+``farrow_cubic`` interpolates with a cubic Lagrange polynomial through its
+four latest inputs ``a = x[n]``, ``b = x[n-1]``, ``c = x[n-2]``,
+``d = x[n-3]`` and returns the value at ``mu`` of the way from ``b`` to
+``c``. Its history shifts on valid samples only and is cleared by
+``rst_n``. With the branch filters
+
+``C1 = -2a - 3b + 6c - d``, ``C2 = 3a - 6b + 3c``, ``C3 = -a + 3b - 3c + d``
+
+the output is
+
+``y = sat(b + rnd(C1*P1 + C2*P2 + C3*P3, 17), lo, hi)``
+
+where ``P1``, ``P2`` and ``P3`` are the Farrow weights of the sample's set
+(section 3.6) and ``[lo, hi]`` is the output range: 0 to 65535 for the
+envelope, -2048 to 2047 for the feedback. At ``mu = 0`` all weights are 0
+and ``y = b`` exactly. The Farrow therefore adds one sample of delay, so
+the envelope leaves ``D + 1 + mu/1024`` samples behind the magnitude
+stream.
+
+3.6 Farrow weights
+------------------
+
+A set's fractional delay is ``m`` (0 to 1023, mu = m/1024). Its weights are
+formed by the lanes (section 5.5) as
+
+* ``M1 = m << 5``,
+  ``M2 = rnd(M1 * M1, 15)``, ``M3 = rnd(M2 * M1, 15)``,
+* ``Pk = rnd(Mk * 21845, 15)`` for ``k = 1, 2, 3``.
+
+21845 is ``2^17 / 6`` rounded, so ``Pk`` approximates ``mu^k / 6`` in units
+of ``2^-17``. The same formulas give the weights of a set that the ring
+marks pending.
+
+3.7 Stage table and latency
+---------------------------
+
+The pipeline stages are listed below. Cycle 0 is the input register, and
+the output register loads at cycle 23, so the latency from input register
+to output register is exactly 23 cycles for every sample, excluding the
+programmed delay of ``D + 1 + mu`` samples. The requirement allows 30; the
+seven spare cycles are kept for timing fixes.
+
+=====  ==================================================================
+Cycle  Register loaded
+=====  ==================================================================
+0      input register (ref_i, ref_q, ref_valid), set, mark and live bits
+1      partial products of i*i and q*q
+2      i*i and q*q
+3      S
+4-12   square root, two result bits a stage
+13     mag (table address register)
+14     table macro read (address taken by the macro)
+15     table data register (value, slope) and frac
+16     slope * frac
+17     shaped sample e
+18     integer delay tap t
+19     Farrow branch filters b, C1, C2, C3
+20-21  products with P1, P2, P3
+22     sum, round, saturate
+23     output register (env_data, env_valid)
+=====  ==================================================================
+
+``env_valid`` is the sample's valid bit and live bit together. ``env_data``
+reads 0 while ``env_valid`` is low.
+
+4 Capture
+=========
+
+4.1 Trigger, boundary and mark
+------------------------------
+
+A trigger arrives as a ring request (section 7.4). It arms the capture. The
+capture boundary is the first valid reference sample in the input register
+in the same cycle as a registered ``env_frame_sync`` pulse, or later, when
+frame alignment is on (CONTROL.frame_align). With frame alignment off the
+boundary is the first valid reference sample in the input register in the
+cycle after the arm, or later. ``env_frame_sync`` is taken into a port
+register in the same edge as the reference sample, so a pulse and a sample
+that arrive at the ports in one cycle meet in one cycle.
+
+The boundary sample is marked. If a set is pending, the mark also inverts
+the set bit (the swap), and the pending set becomes active. The reference
+counter value of the marked sample is ``Nr``.
+
+4.2 Streams
+-----------
+
+The three streams then record 2,048 valid samples each, into the macros
+given in the table below. Slot ``n`` of each stream belongs to reference
+sample ``Nr + n``.
+
+=========  ===========================================  ==============================
+Stream     128-bit word                                 Macros
+=========  ===========================================  ==============================
+Reference  4 samples, slot 4w+k in bits 32k+31:32k,      REF0 (slots 0 to 1023), REF1
+           each ``{ref_q, ref_i}``
+Feedback   4 samples, slot 4w+k in bits 32k+31:32k,      FB0 (slots 0 to 1023), FB1
+           each ``{index[7:0], fb_q, fb_i}``
+Envelope   8 samples, slot 8w+k in bits 16k+15:16k       ENVCAP
+=========  ===========================================  ==============================
+
+* Reference slot ``n`` holds reference sample ``Nr + n`` as it entered.
+* Envelope slot ``n`` holds ``env_data`` as driven for reference sample
+  ``Nr + n``. The envelope stream starts when the marked sample leaves the
+  output register, and counts the path's valid samples whether live or
+  not.
+* Feedback samples are numbered from 0 among valid samples by their own
+  16-bit counter, which ``rst_n`` clears and nothing else restarts.
+  Feedback slot ``n`` holds the feedback Farrow output for feedback sample
+  ``Nr + Dfb + n``, where ``Dfb`` is the integer part of the RF-path delay
+  of the set in force after the boundary (section 5.5). Its index field is
+  the table index of reference sample ``Nr + n``, whose upper four bits
+  are the sample's segment.
+
+Numbering both streams with free-running counters makes the pairing
+independent of where the valid gaps fall. The numbering assumes that the
+system starts both streams from the same ``rst_n`` and that feedback
+sample ``k`` is the response to reference sample ``k - T`` for a fixed RF
+delay ``T``.
+
+The feedback Farrow output for feedback sample ``j`` uses the new set's
+weights when ``j >= Nr + Dfb``, and the old set's otherwise. ``Dfb`` is at
+least 4, and the feedback numbering leads the reference numbering by at
+most 2 samples, so feedback sample ``Nr + Dfb`` never reaches the Farrow
+before the boundary is known.
+
+A reference or feedback sample can be ready before its partner (index or
+feedback data) is. The capture holds up to 64 table indices and up to 16
+feedback samples while they wait for each other. Both bounds follow from
+``Dfb`` at most 63 and the fixed pipeline depths, and an overflow of either
+is impossible within the stated numbering (it sets STATUS.capture_error).
+
+4.3 Completion and collisions
+-----------------------------
+
+The capture is complete when every stream holds 2,048 samples. If
+CONTROL.adapt_enable is set, an iteration then starts. A trigger that
+arrives while a capture or an iteration is running is held as one pending
+trigger, armed when the iteration (or, without adaptation, the capture)
+ends. Further triggers while one is held are dropped and counted in
+STATUS.dropped (saturating at 255).
+
+A capture macro serves capture writes first, then adaptation reads, then
+ring readback.
+
+5 Adaptation
+============
+
+5.1 Sample record
+-----------------
+
+``sample_fetch`` reads the captures in sample order and builds one record
+per sample ``n`` (0 to 2047). Stream values outside slots 0 to 2047 are 0.
+With ``r`` the reference, ``f`` the feedback scaled to 16 bits (``fb << 4``)
+and ``v`` the envelope capture:
+
+* ``r_i, r_q, f_i, f_q``: the unfiltered streams;
+* ``dr = sat16(rnd(r[n+1] - r[n-1], 1))`` for I and Q;
+* ``de = sat16(rnd(v[n+1] - v[n-1], 1))``;
+* ``wr``, ``wf``: the zero-phase weighted streams for I and Q alone;
+* ``seg``: bits 7:4 of the index stored in feedback slot ``n``.
+
+The weighting filter is the symmetric 7-tap band-pass
+``h = [-1, -2, 1, 4, 1, -2, -1]`` with gain 8 at a quarter of the sample
+rate and zeros at DC and at half the rate, applied forward and then time
+reversed:
+
+``z[m] = sat16(rnd(sum_k h[k] * x[m-k], 3))``,
+``w[n] = sat16(rnd(sum_k h[k] * z[n+k], 3))``, with ``k`` from 0 to 6.
+
+The forward pass is centred three samples back and the reversed pass
+three samples ahead, so ``w`` is in phase with ``x``.
+
+5.2 Sample loop
+---------------
+
+Each lane runs one fixed program of 12 operations on its sample. With
+``gt`` the target gain:
+
+==  =================================================================
+Op  Result
+==  =================================================================
+1   ``acc = (wf_i << 14) - gt * wr_i``
+2   ``e_i = sat16(rnd(acc, 14))``
+3   ``acc = (wf_q << 14) - gt * wr_q``
+4   ``e_q = sat16(rnd(acc, 14))``
+5   ``acc = e_i * r_i``
+6   ``c = sat32(acc + e_q * r_q)``
+7   ``G[seg] = sat32(G[seg] + rnd(c, 12))``
+8   ``p = sat16(rnd(c, 16)) * de``
+9   ``G[16] = sat32(G[16] + rnd(p, 12))``
+10  ``acc = f_i * dr_i``
+11  ``q = sat32(acc + f_q * dr_q)``
+12  ``G[17] = sat32(G[17] + rnd(q, 12))``
+==  =================================================================
+
+``G[k]`` is register-file entry ``k``. Sample ``n`` runs on lane
+``n mod LANES``, and lane starts are spaced ``12 / LANES`` cycles apart, so
+LANES is 3, 4 or 6. Every read-modify-write of an entry (ops 7, 9 and 12)
+reads the register file in one cycle, adds in the next and writes in the
+one after. Starts at least two cycles apart mean that the next sample's
+read meets the earlier result either in the register file or in the
+bypass, and that no two lanes write one entry in one cycle. Should two
+writes meet, the higher lane wins; an assertion in ``lane_regfile`` checks
+that the schedule never lets them. Accumulation into each entry is in
+sample order whatever LANES is, so the results do not depend on LANES.
+
+5.3 Register file
+-----------------
+
+The register file has 32 entries of 32 bits, two read ports and one write
+port per lane, and a bypass from every lane's write data to every read
+port. Its map is given below.
+
+=========  ========================================================
+Entries    Contents
+=========  ========================================================
+0 to 15    segment-gain gradients G[0] to G[15]
+16         envelope-delay gradient
+17         RF-path delay gradient
+18 to 25   segment gains, entry 18+i holds g[2i] in bits 15:0 and
+           g[2i+1] in bits 31:16
+26         envelope delay integrator E (bits 13:0)
+27         RF-path delay integrator R (bits 15:0)
+28         gain step mu_g (bits 31:16) and delay step mu_d (15:0)
+29         target gain gt (bits 15:0)
+30         iteration count
+31         status (bit 0 accumulator saturated in the loop, bit 1 E
+           clamped, bit 2 R clamped)
+=========  ========================================================
+
+The register file is not reset. Its entries are defined by the load phase
+of the first iteration after ``rst_n`` (section 5.4).
+
+5.4 Iteration schedule
+----------------------
+
+An iteration runs the phases below in order. Cycle counts are for the RTL
+as built and are checked by the testbench (FIGURE iteration_cycles).
+
+1. Load. Entries 0 to 17 are cleared and entries 28 and 29 are loaded from
+   the configuration. On the first iteration after ``rst_n``, and on any
+   iteration started with CONTROL.seed set, entries 18 to 25 are set to
+   unity gains, entry 26 to ENV_DELAY, entry 27 to FB_DELAY, and entries
+   30 and 31 to 0.
+2. Sample loop, 2,048 samples as in section 5.2.
+3. Update (section 5.5).
+4. Table rewrite (section 5.6) into the shadow macro.
+5. The new set is marked pending.
+
+Entry 31's bit 0 is set whenever an accumulate in the loop saturates.
+Gradients are left in entries 0 to 17 after the iteration for readback.
+
+5.5 Update
+----------
+
+With ``gn(x) = sat16(rnd(x, 16))``:
+
+* for each segment ``k``: ``g[k] = sat16(g[k] - rnd(mu_g * gn(G[k]), 15))``;
+* ``E = sat(E + rnd(mu_d * gn(G[16]), 15), 0, 16383)``;
+* ``R = sat(R - rnd(mu_d * gn(G[17]), 15), 3073, 64512)``;
+* entry 30 increments.
+
+The new set follows from the integrators:
+
+* envelope: ``D = E >> 10``, ``m = E & 1023``;
+* feedback: ``Dfb = (R + 1023) >> 10`` (4 to 63),
+  ``m_fb = (Dfb << 10) - R``;
+* the weights of section 3.6 for ``m`` and ``m_fb``.
+
+Feedback slot ``n`` then holds the feedback at ``R/1024 - 1`` samples after
+feedback number ``Nr + n``, so the RF-path delay grows with ``R``. The
+signs of both delay steps are set so that the model's convergence test
+(``model/test_model.py``) moves each estimate toward the true delay.
+
+5.6 Table rewrite
+-----------------
+
+The base curve has 17 breakpoints ``B[0]`` to ``B[16]`` (U16) in the
+configuration. For ``k`` from 0 to 256, with ``j = k >> 4``:
+
+* ``base(k) = B[j] + rnd((B[j+1] - B[j]) * (k & 15), 4)`` for ``k < 256``,
+  and ``base(256) = B[16]``;
+* ``value(k) = satu16(rnd(g[min(j, 15)] * base(k), 14))``;
+
+and for ``k`` from 0 to 255 the shadow word is
+``{sat16(value(k+1) - value(k)), value(k)}``. One word is written a cycle.
+With unity gains the rewrite reproduces the interpolated base curve bit
+for bit.
+
+5.7 Cycle budget
+----------------
+
+The budget per phase is given below for each allowed LANES. The limit is
+32,768 / LANES cycles.
+
+=============================  =======  =======  =======
+Phase                          LANES=3  LANES=4  LANES=6
+=============================  =======  =======  =======
+Load                           40       40       40
+Sample loop                    8,210    6,160    4,110
+Update                         60       50       40
+Table rewrite                  270      270      270
+Limit                          10,922   8,192    5,461
+=============================  =======  =======  =======
+
+6 Pending set and swap
+======================
+
+A set consists of the shadow table, ``D`` and its weights, and ``Dfb`` and
+its weights. A set becomes pending in one of two ways:
+
+* an iteration ends (section 5.4);
+* the ring issues MARK_PENDING. The sequencer then copies ENV_DELAY and
+  FB_DELAY into entries 26 and 27, forms the set from them as in section
+  5.5, and marks it pending with the shadow table as the ring wrote it.
+
+A pending set swaps in at the next capture boundary. While a set is
+pending, ring table writes are answered busy, so a table that is waiting
+never changes. The ring request WITHDRAW drops the pending set; the
+shadow table then takes ring writes again. MARK_PENDING while an
+iteration runs, or while a set is already pending, is answered busy.
+
+7 Control ring and crossings
+============================
+
+7.1 Ring
+--------
+
+The ring is a 16-bit, one-flit-a-cycle register ring on ``ring_clk``. Each
+node registers every flit once and nothing waits, so a node adds one cycle
+of latency. A packet is a header followed by two data flits, with
+``ring_in_valid`` high on all three. Packets are separated by at least one
+cycle of low valid. The header is given below.
+
+=======  =========  ===============================================
+Bits     Field      Values
+=======  =========  ===============================================
+15:14    command    0 write, 1 read, 2 write answer, 3 read answer
+13:8     node       matched against ``ring_node_id``
+7:0      address    register address (doc/interface.rst)
+=======  =========  ===============================================
+
+A node forwards every flit. A write or read whose node field matches is
+answered in place: the node changes the command to 2 or 3 as the header
+passes. For a read, it replaces the two data flits with the register's
+bits 31:16 and 15:0. For a write, it performs the write once both data
+flits have arrived and replaces them with the write status (bit 0 busy,
+bit 1 error, other bits 0). Other packets pass unchanged.
+
+Low valid ends a packet. A packet cut short by low valid is forwarded as
+it came and has no effect. A fourth consecutive valid flit, and every
+flit after it until valid is low, is forwarded and not decoded. After
+``ring_rst_n`` a node neither decodes nor forwards flits until it has seen
+valid low for one cycle, so a reset that ends inside a packet cannot take
+a data flit for a header. ``ring_out_data`` reads 0 while
+``ring_out_valid`` is low.
+
+7.2 Configuration crossing
+--------------------------
+
+Configuration lives in ``ring_regs`` in the ring domain. The core works
+from its own copy. Whenever a configuration register is written, the ring
+side sends the whole configuration bundle through ``cdc_bundle``: it holds
+the bundle, flips a request toggle and waits for the core's acknowledge
+toggle; a write during a transfer is sent by a new transfer after it. The
+core copies the bundle two ``clk`` cycles after it sees the toggle change,
+which is well after the data settled, and returns the acknowledge.
+
+7.3 Request crossing and split transactions
+-------------------------------------------
+
+Every access to a core resource (TRIGGER, MARK_PENDING, WITHDRAW,
+TABLE_WRITE, TABLE_READ, CAPTURE_READ, REGFILE_READ) is a split
+transaction. A ring write to REQUEST starts it: the ring side holds the
+request word and REQ_DATA, sets REQ_STATUS.open and flips the request
+toggle. The core performs the access and returns its result words with a
+flip of the answer toggle. The ring side then loads RESP0 to RESP3 and
+REQ_STATUS.done (or .error), and clears .open. A later ring read collects
+them. A write to REQUEST while .open is set is answered busy and changes
+nothing.
+
+Core status (STATUS) crosses the other way as a second bundle, sent again
+whenever it changes and the previous transfer has been acknowledged.
+
+7.4 Resets
+----------
+
+Each raw reset passes through ``reset_sync`` in its own domain and then
+acts synchronously. Each side also receives the other side's reset as a
+synchronized level. The outcome of each reset alone is given below.
+
+``rst_n`` alone:
+
+* Clears the core's control state: port registers' valid bits, the set,
+  mark and live bits, the sample counters, the delay line and Farrow
+  histories, capture, sequencer, pending flags and triggers, and the core's
+  copy of the configuration (to reset values). Table macros, capture
+  macros and the register file keep their contents.
+* The ring side, on seeing the core reset, closes an open request with
+  REQ_STATUS.error, abandons a bundle transfer in either direction, and
+  answers every new request with error until the core reset has ended.
+  When it ends, the ring side sends the whole configuration again.
+* ``env_valid`` stays low and ``env_data`` 0 until the first swap after the
+  reset (section 3.1).
+
+``ring_rst_n`` alone:
+
+* Clears ``ring_regs`` to reset values and re-frames every node
+  (section 7.1). An open request is abandoned.
+* The core keeps running on its last copied configuration. While it sees
+  the ring reset, it reloads its last-seen copies of every toggle from the
+  synchronizers, so the reset creates no trigger, request or copy, and an
+  answer in flight is dropped.
+* A ring write to REQUEST in the first cycle after the reset ends is taken
+  as a new request.
+
+Both resets are held for at least 8 ``ring_clk`` cycles (80 ns), which
+covers the two-stage reset synchronizers and the two-stage level
+synchronizers into the other domain with margin. Shorter pulses are not
+supported. The testbench applies them at exactly that length.
+
+8 Clocks, scan and clock gates
+==============================
+
+``clk`` clocks about 5,500 flip-flops and all seven macros. ``ring_clk``
+clocks the ring node, ``ring_regs`` and the ring side of the crossings.
+Only control state is reset, synchronously, because ASAP7 scan flip-flops
+have no asynchronous reset.
+
+Scan is full. Every flip-flop becomes a scan flip-flop (SDFH) after
+synthesis, stitched by placement into eight chains on ``clk`` and one on
+``ring_clk`` (``scan_in[8:0]``, ``scan_out[8:0]``, chain 8 on ``ring_clk``).
+In shift mode both clocks run at 100 MHz with ``scan_en`` at 1.
+
+``clock_gate`` maps to ICGx*_ASAP7_75t_L with its test enable on
+``scan_en``. Gates sit on each lane and on each capture stream's packing
+registers. The synchronized reset is ORed into every gate enable, so that
+the reset reaches flip-flops behind a closed gate. Macros are enabled
+through ``ce_in`` and never clock gated.
+
+9 Floorplan
+===========
+
+The floorplan is written in ``flow/`` and described with its derived sizes
+in doc/integration.rst.
