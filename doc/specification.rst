@@ -35,7 +35,7 @@ texel_eta                     top level, port registers, set and mark logic
 env_magnitude                 squares, sum, square root, round to U0.16
 env_shaper                    table read, linear interpolation, live gating
 shaping_tables                two sram_256x32, shadow write port, readback
-env_int_delay                 16-sample delay line, tap 0 to 15
+env_int_delay                 19-sample delay line, four taps from D
 farrow_cubic                  cubic Lagrange Farrow (envelope, feedback I and Q)
 capture                       trigger, boundary, stream packing, five macros
 sample_fetch                  capture readback, weighting FIR, differences
@@ -136,22 +136,26 @@ first live one.
 3.4 Integer delay
 -----------------
 
-The delay line holds the last 16 shaped valid samples. ``rst_n`` clears it
-to zero. Sample ``n`` (counted among valid samples) takes the tap
-``t[n] = e[n - D]``, where ``D`` (0 to 15) belongs to sample ``n``'s set and
-``e[m] = 0`` for ``m`` before the first valid sample after ``rst_n``. The
-line holds shaped samples as they were computed, so after a swap the first
+The delay line holds the last 19 shaped valid samples. ``rst_n`` clears it
+to zero. Sample ``n`` (counted among valid samples) takes the four taps
+``e[n-D]``, ``e[n-D-1]``, ``e[n-D-2]`` and ``e[n-D-3]``, all with the ``D``
+(0 to 15) of sample ``n``'s set, and ``e[m] = 0`` for ``m`` before the
+first valid sample after ``rst_n``. Every input of a sample's output
+therefore belongs to that sample's set, and a swap that changes ``D``
+leaves no step in the delayed envelope. The line holds shaped samples as they were computed, so after a swap the first
 samples of the new set can read samples shaped by the old table and
 delayed under the old ``D``. Nothing is flushed at a swap.
 
 3.5 Fractional delay (Farrow)
 -----------------------------
 
-``farrow_cubic`` interpolates with a cubic Lagrange polynomial through its
-four latest inputs ``a = x[n]``, ``b = x[n-1]``, ``c = x[n-2]``,
+``farrow_cubic`` interpolates with a cubic Lagrange polynomial through four
+consecutive samples ``a = x[n]``, ``b = x[n-1]``, ``c = x[n-2]``,
 ``d = x[n-3]`` and returns the value at ``mu`` of the way from ``b`` to
-``c``. Its history shifts on valid samples only and is cleared by
-``rst_n``. With the branch filters
+``c``. The envelope Farrow takes the four taps of section 3.4 as ``a`` to
+``d`` and has no history of its own. The feedback Farrows keep a
+four-sample history of their input, which shifts on valid feedback samples
+and is cleared by ``rst_n``. With the branch filters
 
 ``C1 = -2a - 3b + 6c - d``, ``C2 = 3a - 6b + 3c``, ``C3 = -a + 3b - 3c + d``
 
@@ -163,8 +167,7 @@ where ``P1``, ``P2`` and ``P3`` are the Farrow weights of the sample's set
 (section 3.6) and ``[lo, hi]`` is the output range: 0 to 65535 for the
 envelope, -2048 to 2047 for the feedback. At ``mu = 0`` all weights are 0
 and ``y = b`` exactly. The Farrow therefore adds one sample of delay, so
-the envelope leaves ``D + 1 + mu/1024`` samples behind the magnitude
-stream.
+the envelope output for sample ``n`` is ``e[n - D - 1 - mu/1024]``.
 
 3.6 Farrow weights
 ------------------
@@ -202,7 +205,7 @@ Cycle  Register loaded
 15     table data register (value, slope) and frac
 16     slope * frac
 17     shaped sample e
-18     integer delay tap t
+18     integer delay taps e[n-D] to e[n-D-3]
 19     Farrow branch filters b, C1, C2, C3
 20-21  products with P1, P2, P3
 22     sum, round, saturate
@@ -299,13 +302,22 @@ ring readback.
 -----------------
 
 ``sample_fetch`` reads the captures in sample order and builds one record
-per sample ``n`` (0 to 2047). Stream values outside slots 0 to 2047 are 0.
+per sample ``n`` (0 to 2047). The weighting filter reads 0 outside slots 0
+to 2047. The differences are 0 where a neighbour lies outside, so that the
+capture ends add nothing. The envelope difference is centred on slot
+``n + D + 1``, which holds the envelope formed from sample ``n``'s
+magnitude, because envelope slot ``n`` is driven ``D + 1 + mu`` samples
+after that.
 With ``r`` the reference, ``f`` the feedback scaled to 16 bits (``fb << 4``)
 and ``v`` the envelope capture:
 
-* ``r_i, r_q, f_i, f_q``: the unfiltered streams;
-* ``dr = sat16(rnd(r[n+1] - r[n-1], 1))`` for I and Q;
-* ``de = sat16(rnd(v[n+1] - v[n-1], 1))``;
+* ``r_i, r_q``: the unfiltered reference;
+* ``dr[n] = sat16(rnd(r[n+1] - r[n-1], 1))`` for I and Q, for ``n`` from 1
+  to 2046, and 0 at ``n = 0`` and ``n = 2047``;
+* ``de[n] = sat16(rnd(v[n+D+2] - v[n+D], 1))`` where ``n + D + 2 <= 2047``,
+  and 0 otherwise, with ``D`` the envelope integer delay of the set in
+  force during the capture;
+* ``u = sat16(f - r)`` for I and Q, the feedback less the reference;
 * ``wr``, ``wf``: the zero-phase weighted streams for I and Q alone;
 * ``seg``: bits 7:4 of the index stored in feedback slot ``n``.
 
@@ -336,14 +348,19 @@ Op  Result
 5   ``acc = e_i * r_i``
 6   ``c = sat32(acc + e_q * r_q)``
 7   ``G[seg] = sat32(G[seg] + rnd(c, 12))``
-8   ``p = sat16(rnd(c, 16)) * de``
-9   ``G[16] = sat32(G[16] + rnd(p, 12))``
-10  ``acc = f_i * dr_i``
-11  ``q = sat32(acc + f_q * dr_q)``
-12  ``G[17] = sat32(G[17] + rnd(q, 12))``
+8   ``p = sat16(rnd(c, 10)) * de``
+9   ``G[16] = sat32(G[16] + rnd(p, 10))``
+10  ``acc = u_i * dr_i``
+11  ``q = sat32(acc + u_q * dr_q)``
+12  ``G[17] = sat32(G[17] + rnd(q, 16))``
 ==  =================================================================
 
-``G[k]`` is register-file entry ``k``. Sample ``n`` runs on lane
+``G[k]`` is register-file entry ``k``. Ops 7, 9 and 12 add at most 2^19,
+2^20 and 2^15 a sample, so entries 0 to 17 cannot saturate in 2,048
+samples, and status bit 0 can come only from ops 6 and 11. The RF-path
+delay gradient uses the feedback less the reference, because the sum of
+``r * dr`` depends only on the magnitudes at the two capture ends and
+would otherwise bias the estimate from one capture to the next. Sample ``n`` runs on lane
 ``n mod LANES``, and lane starts are spaced ``12 / LANES`` cycles apart, so
 LANES is 3, 4 or 6. Every read-modify-write of an entry (ops 7, 9 and 12)
 reads the register file in one cycle, adds in the next and writes in the
@@ -403,11 +420,11 @@ Gradients are left in entries 0 to 17 after the iteration for readback.
 5.5 Update
 ----------
 
-With ``gn(x) = sat16(rnd(x, 16))``:
+With ``gnG(x) = sat16(rnd(x, 9))`` and ``gnD(x) = sat16(rnd(x, 5))``:
 
-* for each segment ``k``: ``g[k] = sat16(g[k] - rnd(mu_g * gn(G[k]), 15))``;
-* ``E = sat(E + rnd(mu_d * gn(G[16]), 15), 0, 16383)``;
-* ``R = sat(R - rnd(mu_d * gn(G[17]), 15), 3073, 64512)``;
+* for each segment ``k``: ``g[k] = sat16(g[k] - rnd(mu_g * gnG(G[k]), 15))``;
+* ``E = sat(E + rnd(mu_d * gnD(G[16]), 15), 0, 16383)``;
+* ``R = sat(R - rnd(mu_d * gnD(G[17]), 15), 3073, 64512)``;
 * entry 30 increments.
 
 The new set follows from the integrators:
@@ -419,8 +436,11 @@ The new set follows from the integrators:
 
 Feedback slot ``n`` then holds the feedback at ``R/1024 - 1`` samples after
 feedback number ``Nr + n``, so the RF-path delay grows with ``R``. The
-signs of both delay steps are set so that the model's convergence test
-(``model/test_model.py``) moves each estimate toward the true delay.
+signs of both delay steps move each estimate toward the true delay in the
+reference model's two-tone plant. The total shift from correlation to gain
+step (12 + 9) puts the fastest mode of the two-tone gain loop at a loop
+gain of 1.5 with ``mu_g = 32767``, which is below the stability limit of 2
+over the whole range of the step.
 
 5.6 Table rewrite
 -----------------

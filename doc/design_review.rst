@@ -1,0 +1,185 @@
+.. ------------------------------------------------------------------
+.. design_review.rst
+.. Review findings of the Texel-ETA plan and their coverage
+.. ------------------------------------------------------------------
+
+=====================================
+Texel-ETA design review findings
+=====================================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second set of cases (R1 to R5) came
+from a later reading of the plan and the requirements. Each finding below
+gives the failing case, its severity, the fix that the specification
+adopted, and the test or run that covers it. The status column says what
+that test or run has shown so far, and names the run.
+
+2 Findings
+==========
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 1
+     - A two-tone reference inside the channel is rejected by the
+       adjacent-channel filter, so correlating the filtered error with
+       the filtered reference gives no gradient.
+     - high
+     - The error is weighted by the filter and its time-reversed copy and
+       correlated with the unfiltered reference; the RF-path delay
+       gradient correlates the unfiltered feedback with the reference
+       difference (specification 5.1, 5.2).
+     - model test ``two_tone_segment_gain``; bench run ``workload``
+       compares entries 0 to 17 with the model.
+     - open
+   * - 2
+     - Rewriting the table as gain times the entry's own magnitude drives
+       a detrough floor to zero.
+     - high
+     - Base curve of 17 breakpoints in the configuration; value(k) is the
+       segment gain times the interpolated base (specification 5.6).
+     - model test ``unity_rewrite``; bench run ``review`` reads the
+       pending table back.
+     - open
+   * - 3
+     - An envelope stream started at the boundary cycle holds samples 22
+       or more cycles older than the other streams.
+     - high
+     - The boundary sample is marked at the input register and the
+       envelope stream starts when the mark leaves the output register
+       (specification 4.2).
+     - model test ``pulse_alignment``; bench run ``review`` with delays 0
+       and 15. The Farrow's centre tap adds one sample, so the pulse lands
+       in envelope slot 101 + D at mu = 0.
+     - open
+   * - 4
+     - A capture-word read and a 256-entry table burst cannot complete
+       within one ring packet.
+     - high
+     - Split transactions with request and response registers and busy,
+       done and error bits (specification 7.3).
+     - bench run ``ring``.
+     - open
+   * - 5
+     - The active table is undefined from reset until the first swap.
+     - high
+     - ``env_valid`` low and ``env_data`` 0 until the first swap; samples
+       before it shape to 0; the delay line and Farrow histories are
+       cleared by ``rst_n`` (specification 3.1, 3.3).
+     - bench run ``review``; four-state Icarus run from all X.
+     - open
+   * - 6
+     - A reset of one domain alone fires a false trigger or replays a
+       request.
+     - high
+     - Each side sees the other's reset as a synchronized level and
+       reloads its last-seen toggle copies meanwhile (specification 7.4).
+     - bench runs ``resets`` and ``reset_sweep``.
+     - open
+   * - 7
+     - A synchronous reset never reaches flip-flops behind a closed clock
+       gate.
+     - medium
+     - The synchronized reset is ORed into every gate enable
+       (specification 8).
+     - four-state Icarus run with a capture as the first action.
+     - open
+   * - 8
+     - A new set swapping on one edge is used by stages 13 to 20 on
+       different samples.
+     - medium
+     - Every sample carries a set bit, and each stage selects by it
+       (specification 3.1).
+     - model test ``ramp_through_swap``; bench run ``delays``.
+     - open
+   * - 9
+     - The north row leaves too little room for the register-file cluster.
+     - high
+     - The table pair moves to the south edge; region areas are derived
+       from the first synthesis (doc/integration.rst).
+     - placement run: density per region and the congestion map of the
+       register-file region.
+     - open
+   * - 10
+     - Macro clock pins sit 84 um deep in their channels.
+     - medium
+     - North pairs R180 and MX, ENVCAP MX, table pair MY and R0.
+     - floorplan check of macro orientations; clock slew at the macro pins
+       after the clock tree.
+     - open
+   * - 11
+     - Static IR exceeds 3% at 60 mW, and M6 never meets M8.
+     - medium
+     - Grid sized for 60 mW with M7 straps; IR sources at bump pads.
+     - signoff ``ir`` on the routed database.
+     - open
+
+3 Second review
+===============
+
+The cases of the second review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - With valid gaps at unrelated phases, a feedback stream started a
+       fixed number of samples or cycles after the mark pairs samples one
+       apart, depending on the mark's phase.
+     - high
+     - Free-running reference and feedback counters; the feedback stream
+       starts at number Nr + Dfb (specification 4.2).
+     - bench run ``capture_phase`` with marks at several phases.
+     - open
+   * - R2
+     - A core reset during a crossing leaves the ring side waiting for an
+       acknowledge forever.
+     - high
+     - The ring side closes open accesses with error, abandons the bundle
+       and resends the configuration after the reset (specification 7.4).
+     - bench run ``reset_sweep``.
+     - open
+   * - R3
+     - After a ring reset in mid-traffic, data flits are decoded as
+       headers.
+     - high
+     - One low-valid cycle between packets; low valid discards a cut
+       packet; no decode or forwarding after reset until valid low
+       (specification 7.1).
+     - bench run ``resets``.
+     - open
+   * - R4
+     - Ring writes alter a pending table, which goes live half written.
+     - high
+     - Table writes answered busy while a set is pending; WITHDRAW drops
+       it (specification 6).
+     - bench run ``triggers``.
+     - open
+   * - R5
+     - The first valid envelope samples after reset come from an unwritten
+       table through the delay line and Farrow history.
+     - high
+     - Samples before the first set shape to 0, and the delay line and
+       Farrow histories are cleared by ``rst_n``; the model starts alike
+       (specification 3.1 to 3.5).
+     - bench run ``review`` from a random start.
+     - open

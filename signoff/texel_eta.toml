@@ -1,0 +1,35 @@
+# ------------------------------------------------------------------
+# texel_eta.toml
+# Sign-off configuration of the texel_eta block
+# ------------------------------------------------------------------
+
+include = "signoff/texel_eta.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/1_synth.v"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/texel_eta_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/texel_eta_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
