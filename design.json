@@ -25,24 +25,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "texel_eta_tb",
-    "files": ["tb/texel_eta_tb.sv"],
+    "files": [
+      "tb/texel_eta_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=resets +seed=2",
+      "+test=sweep +seed=3",
+      "+test=ring +seed=4",
+      "+test=collide +seed=5",
+      "+test=delays +seed=6",
+      "+test=review +seed=7",
+      "+test=align +seed=8"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/texel_eta_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/texel_eta_func.sdc"]},
-  "goal": {"figure": "bench_envelope_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/texel_eta_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_envelope_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

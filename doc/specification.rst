@@ -277,10 +277,11 @@ most 2 samples, so feedback sample ``Nr + Dfb`` never reaches the Farrow
 before the boundary is known.
 
 A reference or feedback sample can be ready before its partner (index or
-feedback data) is. The capture holds up to 64 table indices and up to 16
+feedback data) is. The capture holds up to 68 table indices and up to 16
 feedback samples while they wait for each other. Both bounds follow from
-``Dfb`` at most 63 and the fixed pipeline depths, and an overflow of either
-is impossible within the stated numbering (it sets STATUS.capture_error).
+``Dfb`` at most 63, the fixed pipeline depths and a difference of at most
+2 between the reference and feedback valid counts at any cycle. An overflow
+of either queue sets STATUS.capture_error.
 
 4.3 Completion and collisions
 -----------------------------
@@ -521,8 +522,9 @@ Low valid ends a packet. A packet cut short by low valid is forwarded as
 it came and has no effect. A fourth consecutive valid flit, and every
 flit after it until valid is low, is forwarded and not decoded. After
 ``ring_rst_n`` a node neither decodes nor forwards flits until it has seen
-valid low for one cycle, so a reset that ends inside a packet cannot take
-a data flit for a header. ``ring_out_data`` reads 0 while
+valid low for one cycle, the last cycle of the reset included. A reset that
+ends inside a packet therefore cannot take a data flit for a header, while
+a packet that starts in the first cycle after the reset is taken. ``ring_out_data`` reads 0 while
 ``ring_out_valid`` is low.
 
 7.2 Configuration crossing
@@ -584,6 +586,12 @@ synchronized level. The outcome of each reset alone is given below.
 * A ring write to REQUEST in the first cycle after the reset ends is taken
   as a new request.
 
+The logic of a domain leaves reset at the second edge of its clock after
+the raw reset rises, so the first cycle after the reset ends is the one
+that ends at the third edge. The ring side learns that the core reset has
+ended two to three ``ring_clk`` cycles later, and answers requests in that
+window with error.
+
 Both resets are held for at least 8 ``ring_clk`` cycles (80 ns), which
 covers the two-stage reset synchronizers and the two-stage level
 synchronizers into the other domain with margin. Shorter pulses are not
@@ -603,8 +611,8 @@ synthesis, stitched by placement into eight chains on ``clk`` and one on
 In shift mode both clocks run at 100 MHz with ``scan_en`` at 1.
 
 ``clock_gate`` maps to ICGx*_ASAP7_75t_L with its test enable on
-``scan_en``. Gates sit on each lane and on each capture stream's packing
-registers. The synchronized reset is ORed into every gate enable, so that
+``scan_en``. Gates sit on each lane, on each capture stream's packing
+registers and queues, and on the sample_fetch pipeline. The synchronized reset is ORed into every gate enable, so that
 the reset reaches flip-flops behind a closed gate. Macros are enabled
 through ``ce_in`` and never clock gated.
 

@@ -1,0 +1,23 @@
+// ------------------------------------------------------------------
+// ICGx1_ASAP7_75t_L.sv
+// Behavioural clock gate model for simulation
+// ------------------------------------------------------------------
+
+module ICGx1_ASAP7_75t_L (
+    input  logic CLK,
+    input  logic ENA,
+    input  logic SE,
+    output logic GCLK
+);
+
+    logic enable_latched;
+
+    // transparent while CLK is low
+    always_latch begin
+        if (!CLK)
+            enable_latched = ENA | SE;
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule

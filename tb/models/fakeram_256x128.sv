@@ -1,0 +1,26 @@
+// ------------------------------------------------------------------
+// fakeram_256x128.sv
+// Behavioural macro model, overwrite on write
+// ------------------------------------------------------------------
+
+module fakeram_256x128 (
+    input  logic         clk,
+    input  logic         ce_in,
+    input  logic         we_in,
+    input  logic [7:0]   addr_in,
+    input  logic [127:0] wd_in,
+    output logic [127:0] rd_out
+);
+
+    logic [127:0] memory [0:255];
+
+    // read-before-write, output held while ce_in is low
+    always_ff @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in)
+                memory[addr_in] <= wd_in;
+            rd_out <= memory[addr_in];
+        end
+    end
+
+endmodule
