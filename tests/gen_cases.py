@@ -533,6 +533,7 @@ class Case:
         if self.running == "capture":
             self.let_capture_run()
             if self.control() & ADAPT_ENABLE:
+                self.emit("POLL", STATUS, ST_ADAPTING, ST_ADAPTING, poll_ns)
                 self.running = "iteration"
         if self.running == "iteration":
             self.iterate(self.capture.compute())
