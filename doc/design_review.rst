@@ -42,8 +42,8 @@ The findings of the first review are listed below.
        gradient correlates the unfiltered feedback with the reference
        difference (specification 5.1, 5.2).
      - model test ``two_tone_segment_gain``; bench run ``workload``
-       compares entries 0 to 17 with the model.
-     - open
+       compares entries 0 to 31 with the model.
+     - passes (model tests; bench, signoff run of commit 7e2194a)
    * - 2
      - Rewriting the table as gain times the entry's own magnitude drives
        a detrough floor to zero.
@@ -52,7 +52,7 @@ The findings of the first review are listed below.
        segment gain times the interpolated base (specification 5.6).
      - model test ``unity_rewrite``; bench run ``review`` reads the
        pending table back.
-     - open
+     - passes (same runs)
    * - 3
      - An envelope stream started at the boundary cycle holds samples 22
        or more cycles older than the other streams.
@@ -63,47 +63,55 @@ The findings of the first review are listed below.
      - model test ``pulse_alignment``; bench run ``review`` with delays 0
        and 15. The Farrow's centre tap adds one sample, so the pulse lands
        in envelope slot 101 + D at mu = 0.
-     - open
+     - passes (same runs)
    * - 4
      - A capture-word read and a 256-entry table burst cannot complete
        within one ring packet.
      - high
      - Split transactions with request and response registers and busy,
        done and error bits (specification 7.3).
-     - bench run ``ring``.
-     - open
+     - bench run ``ring`` (256-write burst during an iteration,
+       back-to-back capture readbacks).
+     - passes (same runs)
    * - 5
      - The active table is undefined from reset until the first swap.
      - high
      - ``env_valid`` low and ``env_data`` 0 until the first swap; samples
        before it shape to 0; the delay line and Farrow histories are
        cleared by ``rst_n`` (specification 3.1, 3.3).
-     - bench run ``review``; four-state Icarus run from all X.
-     - open
+     - bench run ``review`` (traffic before any table, from a random
+       start); four-state Icarus run ``make xcheck`` (no control output
+       unknown after reset, env_valid low without a swap).
+     - passes (bench, signoff run of commit 7e2194a; make xcheck)
    * - 6
      - A reset of one domain alone fires a false trigger or replays a
        request.
      - high
      - Each side sees the other's reset as a synchronized level and
        reloads its last-seen toggle copies meanwhile (specification 7.4).
-     - bench runs ``resets`` and ``reset_sweep``.
-     - open
+     - bench runs ``resets`` and ``sweep``.
+     - passes (same runs)
    * - 7
      - A synchronous reset never reaches flip-flops behind a closed clock
        gate.
      - medium
      - The synchronized reset is ORed into every gate enable
        (specification 8).
-     - four-state Icarus run with a capture as the first action.
-     - open
+     - four-state Icarus run ``make xcheck`` with a capture as the first
+       action; its negative run removes the reset from the lane gate
+       enable and fails. The capture and sample_fetch gates carry no reset
+       flops, so their enables are not shown by it.
+     - passes (make xcheck, make xcheck-negative)
    * - 8
      - A new set swapping on one edge is used by stages 13 to 20 on
        different samples.
      - medium
      - Every sample carries a set bit, and each stage selects by it
        (specification 3.1).
-     - model test ``ramp_through_swap``; bench run ``delays``.
-     - open
+     - model test ``ramp_through_swap``; bench runs ``delays`` and
+       ``review``. The envelope Farrow takes four taps of the sample's
+       own set, so the ramp has no step at the swap.
+     - passes (same runs)
    * - 9
      - The north row leaves too little room for the register-file cluster.
      - high
@@ -148,16 +156,18 @@ The cases of the second review are listed below.
      - high
      - Free-running reference and feedback counters; the feedback stream
        starts at number Nr + Dfb (specification 4.2).
-     - bench run ``capture_phase`` with marks at several phases.
-     - open
+     - bench run ``align`` with marks at several phases of the gap
+       patterns.
+     - passes (same runs)
    * - R2
      - A core reset during a crossing leaves the ring side waiting for an
        acknowledge forever.
      - high
      - The ring side closes open accesses with error, abandons the bundle
        and resends the configuration after the reset (specification 7.4).
-     - bench run ``reset_sweep``.
-     - open
+     - bench runs ``resets`` (core reset inside a bundle transfer) and
+       ``sweep``.
+     - passes (same runs)
    * - R3
      - After a ring reset in mid-traffic, data flits are decoded as
        headers.
@@ -165,15 +175,16 @@ The cases of the second review are listed below.
      - One low-valid cycle between packets; low valid discards a cut
        packet; no decode or forwarding after reset until valid low
        (specification 7.1).
-     - bench run ``resets``.
-     - open
+     - bench run ``resets`` (ring reset ending inside a packet for
+       another node).
+     - passes (same runs)
    * - R4
      - Ring writes alter a pending table, which goes live half written.
      - high
      - Table writes answered busy while a set is pending; WITHDRAW drops
        it (specification 6).
-     - bench run ``triggers``.
-     - open
+     - bench run ``collide`` (busy writes while pending, WITHDRAW).
+     - passes (same runs)
    * - R5
      - The first valid envelope samples after reset come from an unwritten
        table through the delay line and Farrow history.
@@ -182,4 +193,4 @@ The cases of the second review are listed below.
        Farrow histories are cleared by ``rst_n``; the model starts alike
        (specification 3.1 to 3.5).
      - bench run ``review`` from a random start.
-     - open
+     - passes (same runs)
