@@ -6,8 +6,10 @@
 # REF0 turned to R0, its pins now facing the west core edge
 set reference [one_macro *u_ref0/u_macro fakeram_256x128]
 lassign [$reference getLocation] x y
+$reference setPlacementStatus PLACED
 $reference setOrient R0
 $reference setLocation $x $y
+$reference setPlacementStatus FIRM
 
 # env_valid moved from the east edge to the west edge
 set port [[block] findBTerm env_valid]

@@ -1,0 +1,139 @@
+# ------------------------------------------------------------------
+# Makefile
+# Texel-ETA build and check targets
+# ------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eu -o pipefail -c
+PYTHON       ?= python3
+OPENROAD     ?= openroad
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+.PHONY: help
+help:
+	@echo "flow:  synth floorplan macros pins pdn taps scan global_place legal placed"
+	@echo "       flow-ci check-floorplan check-floorplan-negative regfile-slack signoff-early record-run"
+
+# ------------------------------------------------------------------
+# Flow
+# ------------------------------------------------------------------
+
+# Stages rerun when the content of their inputs changes, whatever the dates
+FLOW_DIR     ?= build/texel_eta
+THREADS      ?= 8
+VT_LIST      ?= LVT
+export FLOW_DIR FLOW_HOME PLATFORM_DIR THREADS VT_LIST
+
+STAGE        = $(PYTHON) flow/run_stage.py
+RUN_OPENROAD = $(OPENROAD) -no_splash -exit -threads $(THREADS)
+FLOW_COMMON  = flow/common.tcl flow/settings.tcl constraints/texel_eta.sdc
+RTL_FILES    = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: synth floorplan macros pins pdn taps scan global_place legal placed
+
+synth:
+	@mkdir -p $(FLOW_DIR)/logs
+	@$(STAGE) synth --outputs $(FLOW_DIR)/synth.v \
+	    --inputs design.json $(RTL_FILES) flow/config.mk flow/synth.sh \
+	    --variables VT_LIST --log $(FLOW_DIR)/logs/synth.log -- bash flow/synth.sh
+	@grep -E "Chip area|cells$$" $(FLOW_DIR)/synth_stat.txt | tail -3
+
+# $(call openroad_stage,stage,previous stage,input file)
+define openroad_stage
+$(1): $(2)
+	@$$(STAGE) $(1) --outputs $$(FLOW_DIR)/$(1).odb \
+	    --inputs $$(FLOW_DIR)/$(3) flow/$(1).tcl $$(FLOW_COMMON) \
+	    --variables VT_LIST --log $$(FLOW_DIR)/logs/$(1).log -- $$(RUN_OPENROAD) flow/$(1).tcl
+endef
+
+$(eval $(call openroad_stage,floorplan,synth,synth.v))
+$(eval $(call openroad_stage,macros,floorplan,floorplan.odb))
+$(eval $(call openroad_stage,pins,macros,macros.odb))
+$(eval $(call openroad_stage,pdn,pins,pins.odb))
+$(eval $(call openroad_stage,taps,pdn,pdn.odb))
+$(eval $(call openroad_stage,scan,taps,taps.odb))
+$(eval $(call openroad_stage,global_place,scan,scan.odb))
+$(eval $(call openroad_stage,legal,global_place,global_place.odb))
+$(eval $(call openroad_stage,placed,legal,legal.odb))
+
+# ------------------------------------------------------------------
+# Flow checks
+# ------------------------------------------------------------------
+
+CHECK_ODB    ?= $(FLOW_DIR)/placed.odb
+
+.PHONY: flow-ci check-floorplan check-floorplan-negative regfile-slack signoff-early record-run
+
+# CI stops after legalization, the first database with every cell on a row
+flow-ci: legal
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FLOW_DIR)/legal.odb
+	$(MAKE) --no-print-directory check-floorplan-negative CHECK_ODB=$(FLOW_DIR)/legal.odb
+
+check-floorplan:
+	CHECK_ODB=$(CHECK_ODB) $(RUN_OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a database with a turned macro and a moved port
+check-floorplan-negative:
+	@if CHECK_ODB=$(CHECK_ODB) CHECK_DAMAGE=tests/cases/floorplan_damage.tcl \
+	    $(RUN_OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_negative.log 2>&1; then \
+	    echo "check-floorplan-negative: the damaged floorplan passed"; exit 1; fi
+	@grep -q "orientation" $(FLOW_DIR)/logs/check_floorplan_negative.log || \
+	    { echo "check-floorplan-negative: the turned macro was not reported"; exit 1; }
+	@grep -q "edge" $(FLOW_DIR)/logs/check_floorplan_negative.log || \
+	    { echo "check-floorplan-negative: the moved port was not reported"; exit 1; }
+	@echo "check-floorplan-negative: the damaged floorplan failed as it should"
+
+regfile-slack: placed
+	CHECK_ODB=$(FLOW_DIR)/placed.odb $(RUN_OPENROAD) scripts/regfile_lane_slack.tcl
+
+SIGNOFF_OUT  ?= $(FLOW_DIR)/signoff_early
+
+signoff-early: placed
+	signoff run signoff/texel_eta.toml --early $(FLOW_DIR)/placed.odb --out $(SIGNOFF_OUT)
+
+# make record-run RUN=name appends the figures of FLOW_DIR to runs/runs.csv
+record-run:
+	$(PYTHON) scripts/flow_record.py $(FLOW_DIR) $(RUN) >> runs/runs.csv
+
+# ------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------
+
+.PHONY: xcheck xcheck-negative
+
+xcheck:
+	bash scripts/xcheck.sh
+
+# Broken copies of the RTL, each of which must fail the check
+xcheck-negative:
+	bash scripts/xcheck.sh --negative
+
+# ------------------------------------------------------------------
+# Verification
+# ------------------------------------------------------------------
+
+.PHONY: model-test cases bench mutants signoff-early-ci ci
+
+model-test:
+	cd model && $(PYTHON) -m unittest test_model
+
+# The cases are generated files; a stale copy fails here
+cases:
+	$(PYTHON) tests/gen_cases.py
+	git diff --exit-code --stat tests/cases
+
+bench:
+	signoff run signoff/texel_eta.toml --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run signoff/texel_eta.toml --only mutants --out build/signoff/mutants
+
+signoff-early-ci: legal
+	signoff run signoff/texel_eta.toml --early $(FLOW_DIR)/legal.odb --out build/signoff/early
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+ci: model-test bench mutants xcheck xcheck-negative flow-ci signoff-early-ci

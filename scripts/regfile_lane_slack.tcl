@@ -1,0 +1,80 @@
+# ------------------------------------------------------------------
+# regfile_lane_slack.tcl
+# SLVT share and register-file-to-lane slack
+# ------------------------------------------------------------------
+
+source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
+
+read_libraries
+read_db $::env(CHECK_ODB)
+read_constraints
+estimate_parasitics -placement
+
+set failures 0
+
+# ------------------------------------------------------------------
+# Threshold mix
+# ------------------------------------------------------------------
+
+set summary [cell_summary]
+set share [expr {double([dict get $summary slvt]) / [dict get $summary cells]}]
+puts [format "SLVT cells: %d of %d (%.1f%%), limit %.0f%%" [dict get $summary slvt] \
+    [dict get $summary cells] [expr {100 * $share}] [expr {100 * $slvt_share_max}]]
+if {$share > $slvt_share_max} {
+    puts "FAIL: SLVT share above its limit"
+    incr failures
+}
+
+# ------------------------------------------------------------------
+# Register file to lanes
+# ------------------------------------------------------------------
+
+set registers {}
+foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] $cell
+}
+
+proc module_registers {module} {
+    global registers
+    set found {}
+    foreach inst [module_members $module] {
+        set name [plain_name $inst]
+        if {[dict exists $registers $name]} {
+            lappend found [dict get $registers $name]
+        }
+    }
+    if {![llength $found]} {
+        error "module $module has no registers"
+    }
+    return $found
+}
+
+set regfile [module_registers lane_regfile]
+set lanes   [module_registers mac_lane]
+puts "register file: [llength $regfile] registers, lanes: [llength $lanes] registers"
+
+foreach corner {slow fast} {
+    foreach {label from to} [list "register file to lanes" $regfile $lanes "lanes to register file" $lanes $regfile] {
+        set paths [find_timing_paths -from $from -to $to -path_delay max -corner $corner -group_path_count 1]
+        if {![llength $paths]} {
+            puts "FAIL: no timed path from $label at $corner"
+            incr failures
+            continue
+        }
+        set path_end [lindex $paths 0]
+        set slack [sta::time_sta_ui [$path_end slack]]
+        set pins [[$path_end path] pins]
+        puts [format "%-22s %-4s setup slack %7.1f ps, %d pins, %s -> %s" $label $corner $slack \
+            [llength $pins] [get_full_name [lindex $pins 0]] [get_full_name [$path_end pin]]]
+        if {$label eq "register file to lanes" && $slack < 0} {
+            puts "FAIL: register file to lanes has negative slack at $corner"
+            incr failures
+        }
+    }
+}
+
+if {$failures} {
+    puts "regfile_lane_slack: $failures failures"
+    exit 1
+}
+puts "regfile_lane_slack: passed"
