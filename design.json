@@ -66,7 +66,9 @@
       "+test=collide +seed=5",
       "+test=delays +seed=6",
       "+test=review +seed=7",
-      "+test=align +seed=8"
+      "+test=align +seed=8",
+      "+test=rfdelay +seed=9",
+      "+test=steps +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

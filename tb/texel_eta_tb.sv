@@ -40,6 +40,7 @@ module texel_eta_tb;
   localparam logic [7:0] OP_ALIEN     = 8'd19;
   localparam logic [7:0] OP_NOTE      = 8'd20;
   localparam logic [7:0] OP_OVERLAP   = 8'd21;
+  localparam logic [7:0] OP_STALL     = 8'd22;
 
   // registers and requests
   localparam logic [7:0] REG_ID          = 8'h00;
@@ -203,6 +204,8 @@ module texel_eta_tb;
   int unsigned long_every;
   int unsigned long_length;
   int unsigned fb_lead;
+  int unsigned stall_from;
+  int unsigned stall_until;
   logic        gaps_load;
   logic        core_quiet;
   int unsigned frame_at [4];
@@ -381,6 +384,10 @@ module texel_eta_tb;
       if (fb_next + 2 <= ref_next)
         fb_go = 1'b1;
       if (fb_next + 1 > ref_next + fb_lead)
+        fb_go = 1'b0;
+
+      // Feedback held back beyond the specified skew, to overflow the index queue
+      if (ref_next >= stall_from && ref_next < stall_until)
         fb_go = 1'b0;
 
       fb_sample = fb_mem[fb_next % PERIOD];
@@ -998,6 +1005,11 @@ module texel_eta_tb;
 
         OP_HOLD: hold_at = next_word();
 
+        OP_STALL: begin
+          stall_from  = next_word();
+          stall_until = stall_from + next_word();
+        end
+
         OP_WAIT_HELD: wait (ref_next >= hold_at);
 
         OP_FRAME: begin
@@ -1170,6 +1182,8 @@ module texel_eta_tb;
     long_every      = 0;
     long_length     = 0;
     fb_lead         = 1;
+    stall_from      = 0;
+    stall_until     = 0;
     gaps_load       = 1'b1;
     ref_next        = 0;
     fb_next         = 0;

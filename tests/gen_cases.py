@@ -4,6 +4,7 @@
 # Bench scripts and expected data from the model
 # ------------------------------------------------------------------
 
+import copy
 import math
 import os
 import random
@@ -88,6 +89,7 @@ OP = {
     "FRAME": 6, "DELAY": 7, "WRITE": 8, "READ": 9, "REQ": 10, "POLL": 11,
     "RESET": 12, "PACKET": 13, "FIGURE": 14, "MEASURE": 15, "SHADOW": 16,
     "TWRITE": 17, "TREAD": 18, "ALIEN": 19, "NOTE": 20, "OVERLAP": 21,
+    "STALL": 22,
 }
 
 DONT_CARE = 1 << 16
@@ -485,6 +487,12 @@ class Case:
 
     def wait_held(self):
         self.emit("WAIT_HELD")
+
+    def stall(self, s, length):
+        """Hold the feedback back while reference samples s to s + length - 1 are sent."""
+        if s < self.hold_at:
+            raise ValueError("stall at %d may already have passed" % s)
+        self.emit("STALL", 0, s, length)
 
     def delay(self, ns):
         self.emit("DELAY", 0, ns)
@@ -951,6 +959,22 @@ def case_resets():
         case.read(address, CONFIG_RESET[address])
     case.hold(case.hold_at + 1500)
     case.wait_held()
+
+    # core reset in live traffic, then a swap at the first valid sample with D = 7,
+    # whose first outputs read the cleared delay line
+    case.note(10)
+    case.configure(config)
+    case.hold(case.hold_at + 3000)
+    case.reset(CORE, entries=(used[10], used[11]), hold_after=0)
+    config[ENV_DELAY] = 7 << 10
+    case.configure(config)
+    case.mark_pending()
+    case.trigger()
+    case.read_status()
+    case.frame(0)
+    case.complete()
+    case.hold(case.hold_at + 500)
+    case.wait_held()
     return case
 
 
@@ -1224,6 +1248,7 @@ def case_delays():
         case.configure(full_config(FRAME_ALIGN, env_delay, fb_delay, 0, 16384, base))
         swap_in(case, start, tables[number] if number < 2 else None)
         case.complete()
+        case.read_status()
         read_capture_words(case, CAPTURE_PICKS + [("FB0", 2), ("FB0", 3), ("ENVCAP", 1)])
         start = case.hold_at + 40
     case.hold(case.hold_at + 1500)
@@ -1334,8 +1359,178 @@ def case_align():
     return case
 
 
+def case_rfdelay():
+    rng = random.Random(909)
+    reference = ofdm_reference(rng, 12000)
+    gains = [1.0 + 0.03 * rng.uniform(-1, 1) for _ in range(16)]
+    feedback = plant_feedback(reference, 56.6, gains, 1.0, rng)
+    used = entries_used(reference)
+    case = Case("rfdelay", 9, reference, feedback)
+    case.gaps(23000, 64000)
+    picks = [("REF0", 0), ("REF1", 255), ("FB0", 0), ("FB0", 1), ("FB0", 2), ("FB0", 15),
+             ("FB0", 16), ("FB0", 100), ("FB0", 255), ("FB1", 0), ("FB1", 128), ("FB1", 254),
+             ("FB1", 255), ("ENVCAP", 0), ("ENVCAP", 255)]
+
+    # RF-path delay of 57.6 samples, matched to the plant, with an iteration
+    case.note(1)
+    base = smooth_base(rng)
+    case.configure(full_config(FRAME_ALIGN | ADAPT_ENABLE, (3 << 10) | 200, 58982,
+                               (1000 << 16) | 3000, 16384, base))
+    swap_in(case, 300, smooth_table(rng, used))
+    case.complete()
+    case.read_status()
+    read_capture_words(case, picks)
+    for entry in (0, 3, 16, 17, 18, 26, 27, 31):
+        case.regfile_read(entry)
+
+    # MARK_PENDING just after a swap. Traffic stops 12 samples past the boundary,
+    # so feedback sample Nr + Dfb of the swapped set has not arrived when the set is written.
+    case.note(2)
+    case.write(CONTROL, FRAME_ALIGN)
+    case.trigger()
+    case.read_status()
+    start = case.hold_at + 40
+    case.frame(start)
+    case.hold(start + 12)
+    case.wait_held()
+    case.write(ENV_DELAY, (9 << 10) | 700)
+    case.write(FB_DELAY, 64512)
+    case.mark_pending()
+    case.read_status()
+    case.complete()
+    read_capture_words(case, picks)
+
+    # the set marked then swaps in, with Dfb = 63
+    case.note(3)
+    case.trigger()
+    case.read_status()
+    case.frame(case.hold_at + 40)
+    case.complete()
+    case.read_status()
+    read_capture_words(case, picks)
+
+    # Dfb = 4 with the feedback leading by two, where the feedback stream ends
+    # furthest ahead of the envelope stream; capture_error must stay clear
+    case.note(4)
+    case.gaps(50000, 64000, fb_lead=2)
+    case.write(FB_DELAY, 4096)
+    case.mark_pending()
+    case.trigger()
+    case.read_status()
+    case.frame(case.hold_at + 40)
+    case.complete()
+    case.read_status()
+    read_capture_words(case, picks)
+
+    # A feedback stall of 20 samples at Dfb = 63 overflows the index queue. What the
+    # capture does after an overflow is not specified, so only capture_error is
+    # checked and this step comes last.
+    case.note(5)
+    case.gaps(23000, 64000)
+    case.write(FB_DELAY, 64512)
+    case.mark_pending()
+    case.trigger()
+    case.read_status()
+    start = case.hold_at + 40
+    case.frame(start)
+    case.stall(start + 600, 20)
+    case.hold(start + 2048 + 400)
+    case.poll(STATUS, ST_ERROR, ST_ERROR)
+    case.wait_held()
+    return case
+
+
+def on_rounding_edge(value, shift):
+    """Low bits one or two below the rounding half point."""
+    low = value & ((1 << shift) - 1)
+    half = 1 << (shift - 1)
+    return low in (half - 2, half - 1)
+
+
+def update_edges(entries):
+    """Update terms of the last iteration whose rounding sat on an edge without saturating."""
+    gradients = [model.signed(entries[k], 32) for k in range(18)]
+    gains = model.unpack_gains(entries)
+    kinds = set()
+    if (on_rounding_edge(entries[16], 5) and abs(model.rnd(gradients[16], 5)) < 32767
+            and 0 < entries[26] < 16383):
+        kinds.add("envelope")
+    if (on_rounding_edge(entries[17], 5) and abs(model.rnd(gradients[17], 5)) < 32767
+            and 3073 < entries[27] < 64512):
+        kinds.add("rf")
+    for k in range(16):
+        if (on_rounding_edge(entries[k], 9) and abs(model.rnd(gradients[k], 9)) < 32767
+                and -32768 < gains[k] < 32767):
+            kinds.add("gain")
+    return kinds
+
+
+def edge_boundary(case, kinds, first, step=29, tries=400):
+    """First boundary from which the iteration rounds a term of one of the kinds on an edge."""
+    for k in range(tries):
+        start = first + step * k
+        trial = copy.deepcopy(case, {id(case.reference): case.reference,
+                                     id(case.feedback): case.feedback})
+        trial.frame(start)
+        trial.complete()
+        found = kinds & update_edges(trial.regfile)
+        if found:
+            return start, found
+    raise ValueError("no boundary puts an update of %s on a rounding edge" % sorted(kinds))
+
+
+def case_steps():
+    rng = random.Random(1010)
+    reference = ofdm_reference(rng, 24000)
+    gains = [1.0 + 0.004 * rng.uniform(-1, 1) for _ in range(16)]
+    feedback = plant_feedback(reference, 19.4, gains, 1.5, rng)
+    used = entries_used(reference)
+    case = Case("steps", 10, reference, feedback)
+    case.gaps(61000, 15000)
+
+    # full steps, so that one unit of a normalized gradient moves the result
+    case.note(1)
+    case.configure(full_config(FRAME_ALIGN | ADAPT_ENABLE, (4 << 10) | 300, 20890,
+                               (32767 << 16) | 32767, 16384, smooth_base(rng)))
+    case.load_table(smooth_table(rng, used))
+    case.mark_pending()
+    case.trigger()
+    case.read_status()
+
+    # boundaries chosen until the gain, envelope and RF updates have each rounded on an edge
+    remaining = {"envelope", "rf", "gain"}
+    number = 2
+    while remaining:
+        case.note(number)
+        number += 1
+        start, found = edge_boundary(case, remaining, case.hold_at + 40)
+        remaining -= found
+        case.frame(start)
+        case.complete()
+        case.read_status()
+        for entry in range(32):
+            case.regfile_read(entry)
+        if remaining:
+            case.trigger()
+            case.read_status()
+
+    # the last set in service
+    case.note(number)
+    case.write(CONTROL, FRAME_ALIGN)
+    case.trigger()
+    case.read_status()
+    case.frame(case.hold_at + 40)
+    case.complete()
+    case.read_status()
+    for entry in range(0, 256, 5):
+        case.table_read(entry)
+    case.hold(case.hold_at + 600)
+    case.wait_held()
+    return case
+
+
 RUNS = [case_workload, case_resets, case_sweep, case_ring, case_collide, case_delays,
-        case_review, case_align]
+        case_review, case_align, case_rfdelay, case_steps]
 
 
 def main():

@@ -1,0 +1,108 @@
+.. ------------------------------------------------------------------
+.. integration.rst
+.. Texel-ETA floorplan, clocking and integration notes
+.. ------------------------------------------------------------------
+
+=====================================
+Texel-ETA floorplan and integration
+=====================================
+
+1 Outline
+=========
+
+The block is one flat ASAP7 macro with seven SRAM macros. Its core is sized
+from the synthesized netlist at 52% utilization, counted as standard-cell
+area plus macro area over core area, with the core 1.5 times as wide as
+high. The sizes of the current run are given below (flow run ``run2``,
+LANES = 3). They are estimates until the outline is frozen.
+
+==============================  ==============
+Quantity                        Value
+==============================  ==============
+Synthesized cells               107,173
+Standard-cell area              12,817 um2
+Macro area                      7,725 um2
+Core                            243.9 x 162.5 um
+Core margin to the die          2.16 um
+==============================  ==============
+
+The synthesized cell count is about twice the planned 40,000. LANES is set
+to 3, the smallest accepted value, which comes nearest the planned 50,000
+placed cells. The first synthesis at LANES = 4 gave 124,384 cells; the
+lanes and the register-file ports of one lane account for about 17,000 of
+the difference.
+
+2 Macro placement
+=================
+
+The fakeram macros carry all their pins on one side edge on M4, with
+``clk``, ``ce_in``, ``we_in`` and ``addr_in`` at one end. They stand in
+pairs whose pin edges face a shared channel, turned so that the control
+pins sit at the channel's mouth towards the core. The placement is given
+below, with the lower-left corner of each macro in core coordinates of run
+``run2``.
+
+==========  ==================  ======  ================
+Macro       Instance            Orient  Position (um)
+==========  ==================  ======  ================
+REF0        u_capture/u_ref0    R180    2.2, 80.7
+REF1        u_capture/u_ref1    MX      32.9, 80.7
+FB0         u_capture/u_fb0     R180    49.6, 80.7
+FB1         u_capture/u_fb1     MX      80.3, 80.7
+ENVCAP      u_capture/u_envcap  MX      229.3, 80.7
+TABLE_A     u_table_a           MY      105.7, 2.2
+TABLE_B     u_table_b           R0      134.1, 2.2
+==========  ==================  ======  ================
+
+The channels between paired pin edges are 14 um in the north row and
+20 um between the tables. Every macro has a 5 um halo, and soft blockages
+over the channels keep the placer from choking their mouths. Macros sit
+flush with the core edge, because rows narrower than 14 um get no taps.
+
+3 Regions
+=========
+
+The register file, the lanes, the sequencer and sample_fetch are placed in
+a fenced region north of the centre, 119.3 x 103.9 um, which holds 56,464
+cells (7,053 um2) at a density of 0.57, under the 0.60 limit. The rest of
+the logic fills the south band and the space around the macros.
+
+4 Pins
+======
+
+Reference and feedback inputs are on the west edge, the envelope outputs,
+``env_valid`` and ``env_frame_sync`` on the east edge, and the ring, the
+clocks, the resets and the scan ports on the south edge. Horizontal-edge
+pins are on M4 and vertical-edge pins on M5.
+
+5 Clocks and resets
+===================
+
+``clk`` (941 ps) and ``ring_clk`` (10 ns) are asynchronous. Every crossing
+goes through a two-stage synchronizer or is qualified by one, and each is
+bounded in the constraints by ``set_max_delay -ignore_clock_latency`` of
+one destination period, with the hold check cut. Both resets are
+asynchronous at the pins, synchronized in their own domain and then act
+synchronously. Each must be held for at least 8 ``ring_clk`` cycles.
+
+6 Power
+=======
+
+The grid is sized for 60 mW at 0.7 V (1.95 W/mm2 over the planned core).
+It uses M1 and M2 rails, M5 vertical and M6 horizontal straps over the core
+and the macros, M7 straps that join M6 to M8, and an M8 and M9 mesh that
+carries the supply pins. The SRAM macros are taken at 3 mW per 256x128 and
+1 mW per 256x32 at full rate, both estimates.
+
+The top level feeds the block from bumps on a 50 um pitch for each rail, so
+static IR is judged with each source a bump pad's footprint on M9 at that
+pitch. The block's share of the 3% static drop limit is the whole limit,
+because the transceiver's grid above it is not part of this block.
+
+7 Hand-off
+==========
+
+The block is handed over as GDS, LEF, Liberty at the slow, typical and fast
+corners, the final netlist, SPEF and the SDC of each mode. ``make signoff``
+rebuilds them from a clean checkout. Signals use M1 to M7; M8 and M9 carry
+only the supply mesh.
