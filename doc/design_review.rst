@@ -119,20 +119,22 @@ The findings of the first review are listed below.
        from the first synthesis (doc/integration.rst).
      - placement run: density per region and the congestion map of the
        register-file region.
-     - open
+     - region density 0.57 under the 0.60 cap (flow run ``run2``); the
+       congestion map needs global routing, not yet run: open
    * - 10
      - Macro clock pins sit 84 um deep in their channels.
      - medium
      - North pairs R180 and MX, ENVCAP MX, table pair MY and R0.
      - floorplan check of macro orientations; clock slew at the macro pins
        after the clock tree.
-     - open
+     - orientations held by ``make check-floorplan`` in CI; the clock tree
+       is not built yet, so the slew half is open
    * - 11
      - Static IR exceeds 3% at 60 mW, and M6 never meets M8.
      - medium
      - Grid sized for 60 mW with M7 straps; IR sources at bump pads.
      - signoff ``ir`` on the routed database.
-     - open
+     - open: no routed database yet
 
 3 Second review
 ===============
