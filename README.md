@@ -38,7 +38,8 @@ not run past `--early`, so no figure here is signed off.
 | Placed cells | about 50,000 (estimate) | 108,323 | flow run2, placed |
 | Starting utilization | 52% | 51.8% at floorplan, 54.4% placed | flow run2 |
 | Register-file region density | under 60% | 57.3% | flow run2 |
-| SLVT share | at most 32% | 0% (LVT only) | flow run2 |
+| SLVT share | at most 32% | 0% of 108,323 cells (LVT only) | scripts/regfile_lane_slack.tcl on run2 |
+| Register file to lanes, setup slack | positive at SS and FF | +391.7 ps SS, +643.4 ps FF (placed, ideal clocks) | scripts/regfile_lane_slack.tcl on run2 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants |
 | Static IR drop | 3% a rail | not run | no routed database |
 | DRC, LVS, antennas | clean | not run | no routed database |
