@@ -79,6 +79,9 @@ Open, and not signed off:
 - An assertion in shaping_tables can fire before reset when registers
   start at random values; signoff's RTL runs start from zeros.
 - Coverage has not been measured.
+- The congestion map of the register-file region needs a global route,
+  which has not completed on the unbuffered clock nets of the placed
+  database; the map is open until the clock tree is built.
 
 ## Tools
 
@@ -99,7 +102,7 @@ tests, `signoff run --only lock,design,bench` and `--only mutants`, the
 four-state X check and its negative run, the flow through global
 placement and legalization, the floorplan and scan check with its
 negative run, and `signoff run --early` on the legal database. It takes
-about 40 minutes on 8 threads.
+43 minutes on 8 threads from a clean clone.
 
 ## Layout of the repository
 
