@@ -8,9 +8,9 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+synth = "build/texel_eta/synth.v"
+odb   = "build/texel_eta/final.odb"
+gds   = "build/texel_eta/final.gds"
 
 # ------------------------------------------------------------------
 # Modes
