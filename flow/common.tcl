@@ -208,44 +208,50 @@ proc require_constrained {} {
     close $stream
 
     set failures {}
+    set endpoints {}
+    set inputs {}
     set kind ""
     foreach line $lines {
         if {[regexp {unconstrained endpoint} $line]} {
             set kind endpoint
-            continue
-        }
-        if {[regexp {missing set_input_delay} $line]} {
+        } elseif {[regexp {missing set_input_delay} $line]} {
             set kind input
-            continue
-        }
-        if {[regexp {^Warning} $line]} {
+        } elseif {[regexp {^Warning} $line]} {
             set kind ""
-            continue
+        } elseif {[set name [string trim $line]] ne "" && $kind ne ""} {
+            set object [expr {$kind eq "endpoint" ? [get_pins -quiet $name] : [get_ports -quiet $name]}]
+            if {$object eq "" && $kind eq "endpoint"} { set object [get_ports -quiet $name] }
+            if {$object eq ""} {
+                lappend failures "unparsed $kind $name"
+            } elseif {$kind eq "endpoint"} {
+                dict set endpoints $name $object
+            } else {
+                dict set inputs $name $object
+            }
         }
-        set name [string trim $line]
-        if {$name eq "" || $kind eq ""} continue
-        if {$kind eq "endpoint"} {
-            set pin [get_pins -quiet $name]
-            if {$pin eq ""} { set pin [get_ports -quiet $name] }
-            if {$pin eq ""} {
-                lappend failures "unparsed endpoint $name"
-            } elseif {![llength [find_timing_paths -to $pin -path_delay max]]} {
-                lappend failures "unconstrained endpoint $name"
-            }
-        } else {
-            set port [get_ports -quiet $name]
-            if {$port eq ""} {
-                lappend failures "unparsed input $name"
-            } elseif {![llength [find_timing_paths -from $port -path_delay max]]} {
-                lappend failures "input $name has no delay and no bound"
-            }
+    }
+
+    # One search for all listed endpoints, then one for all listed inputs
+    if {[dict size $endpoints]} {
+        set reached {}
+        foreach path [find_timing_paths -to [dict values $endpoints] -path_delay max \
+                -group_path_count [dict size $endpoints] -endpoint_path_count 1] {
+            dict set reached [get_full_name [$path pin]] 1
+        }
+        foreach name [dict keys $endpoints] {
+            if {![dict exists $reached $name]} { lappend failures "unconstrained endpoint $name" }
+        }
+    }
+    dict for {name port} $inputs {
+        if {![llength [find_timing_paths -from $port -path_delay max]]} {
+            lappend failures "input $name has no delay and no bound"
         }
     }
     if {[llength $failures]} {
         foreach failure [lrange $failures 0 49] { puts "ERROR: $failure" }
         error "[llength $failures] timing endpoints or inputs are unconstrained"
     }
-    puts "constraints: every endpoint is constrained"
+    puts "constraints: every endpoint is constrained ([dict size $endpoints] bounded by a max delay only)"
 }
 
 # Before legal placement only the macros and the grid itself are judged
@@ -312,25 +318,38 @@ proc require_legal_macros {} {
 # Region and reports
 # ------------------------------------------------------------------
 
-# Cells added by buffering and repair join no group. Those that the
-# placer put inside a region join it, so that legalization keeps them there.
+# Cells added by buffering and repair join no group. Those named under a
+# region module, and those that the placer put inside the region, join it
+# so that legalization keeps them there.
 proc adopt_region_cells {} {
+    global region_modules
+    set prefixes {}
+    foreach module $region_modules {
+        foreach path [module_paths $module] { lappend prefixes "$path/" }
+    }
     set adopted 0
     foreach region [[block] getRegions] {
         set groups [$region getGroups]
         if {![llength $groups]} continue
         set group [lindex $groups 0]
-        foreach box [$region getBoundaries] {
-            foreach inst [[block] getInsts] {
-                if {[$inst getGroup] ne "NULL" || ![is_standard_cell $inst] || ![$inst isPlaced]} continue
-                if {[$inst getPlacementStatus] eq "FIRM"} continue
-                set cell [$inst getBBox]
-                set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
-                set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
-                if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-                    $group addInst $inst
-                    incr adopted
-                }
+        set boxes [$region getBoundaries]
+        foreach inst [[block] getInsts] {
+            if {[$inst getGroup] ne "NULL" || ![is_standard_cell $inst] || ![$inst isPlaced]} continue
+            if {[$inst getPlacementStatus] eq "FIRM"} continue
+            set join 0
+            set name [plain_name $inst]
+            foreach prefix $prefixes {
+                if {[string equal -length [string length $prefix] $prefix $name]} { set join 1; break }
+            }
+            set cell [$inst getBBox]
+            set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+            set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+            foreach box $boxes {
+                if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { set join 1 }
+            }
+            if {$join} {
+                $group addInst $inst
+                incr adopted
             }
         }
     }

@@ -1,3 +1,4 @@
 run,stage,setup_wns_slow_ps,setup_tns_slow_ps,setup_wns_fast_ps,hold_wns_fast_ps,overflow,drc,cells,buffers,cell_area_um2,core_area_um2,utilization,slvt_share
 run1_lvt_crossings_open,placed,-208.9,-33425.2,-119.3,-3.8,0.0992,n/a,108353,6714,13855.1,39637.7,0.5444,0.0000
 run2_lvt,placed,-33.3,-221.2,215.8,-3.8,0.0992,n/a,108323,6684,13854.0,39637.7,0.5444,0.0000
+run3_lvt_region_adopt,placed,-33.3,-221.2,215.8,-3.8,0.0992,n/a,108323,6684,13854.0,39637.7,0.5444,0.0000

@@ -5,9 +5,8 @@
 
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
 
-read_libraries
+# The database alone serves, since nothing here is timed
 read_db $::env(CHECK_ODB)
-read_constraints
 if {[info exists ::env(CHECK_DAMAGE)]} {
     source $::env(CHECK_DAMAGE)
 }
@@ -103,17 +102,25 @@ foreach item $expected {
 # ------------------------------------------------------------------
 
 set halo [dbu [expr {$macro_halo - 0.01}]]
-set macros {}
+set keepouts {}
 foreach inst [[block] getInsts] {
-    if {![is_standard_cell $inst]} { lappend macros [$inst getBBox] }
+    if {![is_standard_cell $inst]} {
+        set box [$inst getBBox]
+        lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
 }
 set intruders 0
 foreach inst [[block] getInsts] {
     if {![is_standard_cell $inst] || ![$inst isPlaced]} continue
     set cell [$inst getBBox]
-    foreach box $macros {
-        if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo &&
-            [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
+    set llx [$cell xMin]
+    set lly [$cell yMin]
+    set urx [$cell xMax]
+    set ury [$cell yMax]
+    foreach keepout $keepouts {
+        lassign $keepout kllx klly kurx kury
+        if {$urx > $kllx && $llx < $kurx && $ury > $klly && $lly < $kury} {
             if {$intruders < 10} { puts "  [plain_name $inst] lies within the halo of a macro" }
             incr intruders
         }
@@ -271,18 +278,31 @@ proc source_net {net} {
     return $net
 }
 
+# Enable nets are traced once each
 set scan_flops {}
+set enable_ok {}
+set plain_flops 0
+set off_enable 0
 foreach inst [[block] getInsts] {
     set master [[$inst getMaster] getName]
-    expect {![regexp {^(DFF|DHL|DLL)} $master]} "[plain_name $inst] is a $master, not a scan flop"
+    if {[regexp {^(DFF|DHL|DLL)} $master]} {
+        if {!$plain_flops} { puts "  [plain_name $inst] is a $master" }
+        incr plain_flops
+    }
     if {[string match SDFH* $master]} {
         dict set scan_flops $inst 0
         set enable [[$inst findITerm SE] getNet]
-        if {$enable eq "NULL" || [source_net $enable] ne $scan_enable} {
-            expect 0 "[plain_name $inst] has SE off scan_en"
+        if {$enable ne "NULL" && ![dict exists $enable_ok $enable]} {
+            dict set enable_ok $enable [expr {[source_net $enable] eq $scan_enable}]
+        }
+        if {$enable eq "NULL" || ![dict get $enable_ok $enable]} {
+            if {!$off_enable} { puts "  [plain_name $inst] has SE off scan_en" }
+            incr off_enable
         }
     }
 }
+expect {$plain_flops == 0} "$plain_flops flops or latches have no scan replacement"
+expect {$off_enable == 0} "$off_enable scan flops have SE off scan_en"
 
 set lengths {}
 for {set chain 0} {$chain < $clk_chains + $ring_chains} {incr chain} {

@@ -64,8 +64,9 @@ foreach corner {slow fast} {
         set path_end [lindex $paths 0]
         set slack [sta::time_sta_ui [$path_end slack]]
         set pins [[$path_end path] pins]
+        set start [lsearch -inline -glob [lmap pin [lreverse $pins] {get_full_name $pin}] {*$_*/CLK}]
         puts [format "%-22s %-4s setup slack %7.1f ps, %d pins, %s -> %s" $label $corner $slack \
-            [llength $pins] [get_full_name [lindex $pins end]] [get_full_name [$path_end pin]]]
+            [llength $pins] $start [get_full_name [$path_end pin]]]
         if {$label eq "register file to lanes" && $slack < 0} {
             puts "FAIL: register file to lanes has negative slack at $corner"
             incr failures
