@@ -12,7 +12,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 .PHONY: help
 help:
-	@echo "flow:  synth floorplan macros pins pdn taps scan global_place legal placed"
+	@echo "flow:  synth floorplan macros pins pdn taps scan global_place legal placed cts grt route eco final gds"
 	@echo "       flow-ci check-floorplan check-floorplan-negative regfile-slack signoff-early record-run"
 
 # ------------------------------------------------------------------
@@ -30,7 +30,7 @@ RUN_OPENROAD = $(OPENROAD) -no_splash -exit -threads $(THREADS)
 FLOW_COMMON  = flow/common.tcl flow/settings.tcl constraints/texel_eta.sdc
 RTL_FILES    = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: synth floorplan macros pins pdn taps scan global_place legal placed
+.PHONY: synth floorplan macros pins pdn taps scan global_place legal placed cts grt route eco final gds
 
 synth:
 	@mkdir -p $(FLOW_DIR)/logs
@@ -57,13 +57,39 @@ $(eval $(call openroad_stage,global_place,scan,scan.odb))
 $(eval $(call openroad_stage,legal,global_place,global_place.odb))
 $(eval $(call openroad_stage,placed,legal,legal.odb))
 
+# Stages after placement also read the clock tree and routing settings
+ROUTE_COMMON = flow/route_common.tcl flow/route_settings.tcl
+
+# $(call route_stage,stage,previous stage,input file)
+define route_stage
+$(1): $(2)
+	@$$(STAGE) $(1) --outputs $$(FLOW_DIR)/$(1).odb \
+	    --inputs $$(FLOW_DIR)/$(3) flow/$(1).tcl $$(FLOW_COMMON) $$(ROUTE_COMMON) \
+	    --variables VT_LIST --log $$(FLOW_DIR)/logs/$(1).log -- $$(RUN_OPENROAD) flow/$(1).tcl
+endef
+
+$(eval $(call route_stage,cts,placed,placed.odb))
+$(eval $(call route_stage,grt,cts,cts.odb))
+$(eval $(call route_stage,route,grt,grt.odb))
+$(eval $(call route_stage,eco,route,route.odb))
+$(eval $(call route_stage,final,eco,eco.odb))
+
+# Repair after the tree may use SLVT, so the stream-out reads both layouts
+ROUTE_VT_LIST ?= LVT SLVT
+export ROUTE_VT_LIST
+
+gds: final
+	@$(STAGE) gds --outputs $(FLOW_DIR)/final.gds \
+	    --inputs $(FLOW_DIR)/final.def flow/gds.sh flow/config.mk \
+	    --variables ROUTE_VT_LIST --log $(FLOW_DIR)/logs/gds.log -- bash flow/gds.sh
+
 # ------------------------------------------------------------------
 # Flow checks
 # ------------------------------------------------------------------
 
 CHECK_ODB    ?= $(FLOW_DIR)/placed.odb
 
-.PHONY: flow-ci check-floorplan check-floorplan-negative regfile-slack signoff-early record-run
+.PHONY: flow-ci check-floorplan check-floorplan-negative regfile-slack signoff-early record-run bumps
 
 # CI stops after legalization, the first database with every cell on a row
 flow-ci: legal
@@ -91,6 +117,11 @@ SIGNOFF_OUT  ?= $(FLOW_DIR)/signoff_early
 
 signoff-early: placed
 	signoff run signoff/texel_eta.toml --early $(FLOW_DIR)/placed.odb --out $(SIGNOFF_OUT)
+
+# The IR sources under the supply bumps are generated from the power grid
+bumps: pdn
+	CHECK_ODB=$(FLOW_DIR)/pdn.odb $(RUN_OPENROAD) scripts/bump_sources.tcl
+	git diff --exit-code --stat signoff/texel_eta.bumps.toml
 
 # make record-run RUN=name appends the figures of FLOW_DIR to runs/runs.csv
 record-run:

@@ -1,0 +1,131 @@
+# ------------------------------------------------------------------
+# grt.tcl
+# Global routing and repair on routed parasitics
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] route_common.tcl]
+
+load_route_stage cts
+
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_routing_layers -clock  $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ------------------------------------------------------------------
+# Dead drivers
+# ------------------------------------------------------------------
+
+# The RTL ties scan_out low through a tie cell and a buffer. Stitching
+# moved the ports onto the chains, which left those drivers on nets with
+# no load, where the netlist would show them fighting the chain outputs.
+set removed 1
+set dead 0
+while {$removed} {
+    set removed 0
+    foreach inst [[block] getInsts] {
+        if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} continue
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} { set loaded 1 }
+        }
+        if {$loaded} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$iterm isOutputSignal]} {
+                $iterm disconnect
+                if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+            }
+        }
+        puts "dead driver: [plain_name $inst] ([[$inst getMaster] getName])"
+        odb::dbInst_destroy $inst
+        incr removed
+        incr dead
+    }
+}
+puts "dead drivers: $dead removed"
+
+# ------------------------------------------------------------------
+# Clock trunk rule
+# ------------------------------------------------------------------
+
+# Nets between clock buffers get double width and spacing. Leaf nets
+# to the flops keep the default rule, so that pin access stays easy.
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+set trunks 0
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![regexp {^(clk|ring_clk)$|^clknet_} [$net getName]]} continue
+    set sinks 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr sinks
+        if {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} { incr buffers }
+    }
+    if {$sinks && $sinks == $buffers} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunks
+    }
+}
+puts "clock trunk: $trunks nets on the double rule"
+
+# ------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------
+
+pin_access
+global_route -congestion_report_file [file join $build_dir grt_congestion.rpt] -congestion_iterations 100
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+report_tns
+report_wns
+
+# ------------------------------------------------------------------
+# Repair on global-route parasitics
+# ------------------------------------------------------------------
+
+repair_design
+global_route -start_incremental
+adopt_region_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $build_dir grt_congestion_design.rpt]
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+adopt_region_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $build_dir grt_congestion_timing.rpt]
+estimate_parasitics -global_routing
+check_placement -verbose
+
+# ------------------------------------------------------------------
+# Checks and reports
+# ------------------------------------------------------------------
+
+require_supplies
+require_constrained
+require_legal_macros
+
+foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -group_path_count 5 -format end
+    report_checks -path_delay max -corner $corner -fields {slew cap fanout} -digits 1
+    report_checks -path_delay min -corner $corner -group_path_count 5 -format end
+}
+report_clock_skew
+report_design_area
+write_metrics grt
+write_guides [file join $build_dir grt.guide]
+
+save_stage grt

@@ -1,0 +1,49 @@
+# ------------------------------------------------------------------
+# route_settings.tcl
+# Texel-ETA settings for clock tree, routing and finishing
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------
+
+# Repair after the tree may swap cells on failing paths to SLVT. The
+# share stays under slvt_share_max, which the reports check.
+set vt_list             {LVT SLVT}
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+set cts_root_buffer     BUFx16f_ASAP7_75t_L
+set cts_buffers         {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size    16
+set cts_cluster_diameter 30
+set cts_wire_layer      M5
+set macro_clock_pin     clk
+
+# ------------------------------------------------------------------
+# Repair after the tree
+# ------------------------------------------------------------------
+
+set cts_setup_margin    10
+set cts_hold_margin     12
+set hold_buffer_percent 10
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+set route_adjustments   {M2 0.45 M3 0.35 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
+set route_setup_margin  5
+set route_hold_margin   8
+set drt_end_iteration   64
+set antenna_iterations  5
+
+# ------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------
+
+# Decap cells placed after routing can break spacing to the wires, so
+# the gaps get plain fillers only
+set filler_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
