@@ -32,10 +32,12 @@ RTL_FILES    = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open(
 
 .PHONY: synth floorplan macros pins pdn taps scan global_place legal placed cts grt route eco final gds
 
+# design.json enters through its list of RTL files, and its bench runs
+# do not change the netlist
 synth:
 	@mkdir -p $(FLOW_DIR)/logs
 	@$(STAGE) synth --outputs $(FLOW_DIR)/synth.v \
-	    --inputs design.json $(RTL_FILES) flow/config.mk flow/synth.sh \
+	    --inputs $(RTL_FILES) flow/config.mk flow/synth.sh \
 	    --variables VT_LIST --log $(FLOW_DIR)/logs/synth.log -- bash flow/synth.sh
 	@grep -E "Chip area|cells$$" $(FLOW_DIR)/synth_stat.txt | tail -3
 
@@ -144,7 +146,7 @@ xcheck-negative:
 # Verification
 # ------------------------------------------------------------------
 
-.PHONY: model-test cases bench mutants signoff-early-ci ci
+.PHONY: model-test cases bench mutants coverage signoff-early-ci ci
 
 model-test:
 	cd model && $(PYTHON) -m unittest test_model
@@ -160,6 +162,9 @@ bench:
 mutants:
 	signoff run signoff/texel_eta.toml --only mutants --out build/signoff/mutants
 
+coverage:
+	signoff run signoff/texel_eta.toml --only coverage --out build/signoff/coverage
+
 signoff-early-ci: legal
 	signoff run signoff/texel_eta.toml --early $(FLOW_DIR)/legal.odb --out build/signoff/early
 
@@ -167,4 +172,4 @@ signoff-early-ci: legal
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: model-test bench mutants xcheck xcheck-negative flow-ci signoff-early-ci
+ci: model-test bench mutants coverage xcheck xcheck-negative flow-ci signoff-early-ci

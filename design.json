@@ -68,7 +68,8 @@
       "+test=review +seed=7",
       "+test=align +seed=8",
       "+test=rfdelay +seed=9",
-      "+test=steps +seed=10"
+      "+test=steps +seed=10",
+      "+test=extremes +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -41,6 +41,7 @@ module texel_eta_tb;
   localparam logic [7:0] OP_NOTE      = 8'd20;
   localparam logic [7:0] OP_OVERLAP   = 8'd21;
   localparam logic [7:0] OP_STALL     = 8'd22;
+  localparam logic [7:0] OP_LATE      = 8'd23;
 
   // registers and requests
   localparam logic [7:0] REG_ID          = 8'h00;
@@ -806,6 +807,53 @@ module texel_eta_tb;
         fail($sformatf("request %h RESP%0d %h, model %h", first, k, resp[k], value[k]));
   endtask
 
+  // Request that reaches the core a set number of clk edges after the last
+  // frame pulse. clk is held while the ring carries it, so that the ring
+  // transfer adds no uncertain number of core cycles.
+  task automatic op_late(input logic [23:0] arg);
+    logic [31:0] request;
+    logic [31:0] data;
+    logic [31:0] value [4];
+    logic [31:0] mask  [4];
+    logic [15:0] status;
+    int          allowed;
+    int          count;
+    int          outcome;
+    request = next_word();
+    data    = next_word();
+    allowed = int'(next_word());
+    count   = int'(arg[7:0]);
+    for (int k = 0; k < count; k++) begin
+      value[k] = next_word();
+      mask[k]  = next_word();
+    end
+    if (arg[8]) begin
+      reg_write(REG_REQ_DATA, data, status);
+      if (status != 16'h0)
+        fail($sformatf("REQ_DATA write answered %h", status));
+    end
+
+    wait (frame_head == frame_tail);
+    repeat (int'(arg[23:16])) @(posedge clk);
+    clk_pause = 1'b1;
+    reg_write(REG_REQUEST, request, status);
+    clk_pause = 1'b0;
+    if (status != 16'h0) begin
+      fail($sformatf("late request %h refused in its packet with status %h", request, status));
+      return;
+    end
+
+    wait_request(outcome);
+    if ((outcome & allowed) == 0)
+      fail($sformatf("late request %h ended %s", request, outcome_name(outcome)));
+    if (outcome == OUT_DONE && count > 0) begin
+      read_responses(count);
+      for (int k = 0; k < count; k++)
+        if ((resp[k] & mask[k]) != value[k])
+          fail($sformatf("late request %h RESP%0d %h, model %h", request, k, resp[k], value[k]));
+    end
+  endtask
+
   task automatic op_reset(input logic [23:0] arg);
     int          kind;
     int          mode;
@@ -1116,6 +1164,8 @@ module texel_eta_tb;
         end
 
         OP_OVERLAP: op_overlap(arg);
+
+        OP_LATE: op_late(arg);
 
         default: begin
           fail($sformatf("unknown script operation %h at word %0d", op_word, pc - 1));

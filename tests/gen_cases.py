@@ -89,7 +89,7 @@ OP = {
     "FRAME": 6, "DELAY": 7, "WRITE": 8, "READ": 9, "REQ": 10, "POLL": 11,
     "RESET": 12, "PACKET": 13, "FIGURE": 14, "MEASURE": 15, "SHADOW": 16,
     "TWRITE": 17, "TREAD": 18, "ALIEN": 19, "NOTE": 20, "OVERLAP": 21,
-    "STALL": 22,
+    "STALL": 22, "LATE": 23,
 }
 
 DONT_CARE = 1 << 16
@@ -655,6 +655,28 @@ class Case:
     def capture_read_loose(self, macro, index):
         """A read while the capture runs returns the word as it stands, so only the outcome counts."""
         self.request(CAPTURE_READ, MACRO[macro], index)
+
+    def late_table_access(self, entry, edges, value=None):
+        """Table read, or write of value, that reaches the core a set number of edges after a swap.
+
+        The bench holds clk while it sends the request, so the access meets the
+        samples of the old set that are still in flight.
+        """
+        if self.running == "iteration":
+            raise ValueError("table access during an iteration")
+        if value is None:
+            expect = self.tables[1 - self.set][entry]
+            if expect is None:
+                raise ValueError("table entry %d unknown" % entry)
+            words = [request_word(TABLE_READ, 0, entry), 0, DONE, expect, 0xFFFFFFFF]
+            arg = 1
+        else:
+            if self.pending is not None or self.control() & ADAPT_ENABLE:
+                raise ValueError("a late table write needs a free shadow table")
+            self.tables[1 - self.set][entry] = value
+            words = [request_word(TABLE_WRITE, 0, entry), value, DONE]
+            arg = 1 << 8
+        self.emit("LATE", arg | (edges << 16), *words)
 
     def mark_pending(self):
         if self.running == "iteration" or self.pending is not None:
@@ -1529,8 +1551,128 @@ def case_steps():
     return case
 
 
+def motif_reference(rng, amplitude=20000, spacing=128):
+    """Band-limited traffic with full-scale motifs on I = Q at regular places.
+
+    Each motif puts the weighting filter into saturation at its -32768 (or,
+    negated, +32767) samples, so with a zero target gain the error saturates
+    against a full-scale reference.
+    """
+    low = -32768
+    high = 32767
+    motif = [low, low, low, high, high, low, low, low, high, high, low, low, low]
+    samples = ofdm_reference(rng, amplitude)
+    for number, start in enumerate(range(spacing // 2, PERIOD - len(motif), spacing)):
+        for k, level in enumerate(motif):
+            if number % 2:
+                level = high if level == low else low
+            samples[start + k] = (level, level)
+    return samples
+
+
+def first_boundary(case, wanted, first, step=29, tries=200):
+    """First boundary from which the next iteration ends with wanted(entries) true."""
+    for k in range(tries):
+        start = first + step * k
+        trial = copy.deepcopy(case, {id(case.reference): case.reference,
+                                     id(case.feedback): case.feedback})
+        trial.frame(start)
+        trial.complete()
+        if wanted(trial.regfile):
+            return start
+    raise ValueError("no boundary gives the wanted iteration")
+
+
+def case_extremes():
+    rng = random.Random(1111)
+    reference = motif_reference(rng)
+    feedback = plant_feedback(reference, 62.0, [1.0] * 16, 0, rng)
+    used = entries_used(reference)
+    case = Case("extremes", 11, reference, feedback)
+    case.gaps(52000, 33000)
+    high_base = [min(65535, 36000 + 1900 * k) for k in range(17)]
+    steps = (32767 << 16) | 32767
+
+    # FB_DELAY above its range is kept by the ring and clamped by the core
+    case.note(1)
+    case.configure(full_config(FRAME_ALIGN | ADAPT_ENABLE, 0, 0xFFFF, steps, 0, high_base))
+    case.read(FB_DELAY, 0xFFFF)
+    case.load_table(smooth_table(rng, used))
+    case.mark_pending()
+    case.regfile_read(26)
+    case.regfile_read(27)
+    if case.regfile[27] != model.FB_DELAY_MAX:
+        raise ValueError("FB_DELAY was not clamped")
+
+    # zero target gain: loop saturation on the motifs, E clamped at 0
+    case.note(2)
+    case.trigger()
+    case.read_status()
+    start = first_boundary(case, lambda entries: entries[31] & 3 == 3 and entries[26] == 0,
+                           case.hold_at + 40)
+    case.frame(start)
+    case.await_iteration()
+    for macro, index in (("REF0", 3), ("FB0", 40), ("ENVCAP", 17), ("REF1", 200),
+                         ("FB1", 77), ("ENVCAP", 250), ("REF0", 255), ("FB0", 128)):
+        case.capture_read(macro, index)
+    case.complete()
+    case.read_status()
+    for entry in range(32):
+        case.regfile_read(entry)
+
+    # the set swaps in, and a table read meets the samples still in flight;
+    # a second iteration drives a segment gain to its lower limit
+    case.note(3)
+    case.trigger()
+    case.read_status()
+    case.frame(case.hold_at + 40)
+    case.hold(case.hold_at + 200)
+    case.late_table_access(used[len(used) // 2], 3)
+    case.complete()
+    case.read_status()
+    for entry in range(18, 32):
+        case.regfile_read(entry)
+    if min(model.unpack_gains(case.regfile)) != -32768:
+        raise ValueError("no segment gain reached its lower limit")
+
+    # seeded iteration at full target gain, R half a sample short of the plant,
+    # on the rewritten table that the withdraw leaves in the shadow macro
+    case.note(4)
+    case.withdraw()
+    case.configure(full_config(FRAME_ALIGN | ADAPT_ENABLE | SEED, 0, 64000, steps, 32767, high_base))
+    case.mark_pending()
+    case.trigger()
+    case.read_status()
+    case.frame(case.hold_at + 40)
+    case.complete()
+    case.read_status()
+    for entry in range(16, 32):
+        case.regfile_read(entry)
+    if case.regfile[27] != model.FB_DELAY_MAX or not case.regfile[31] & 4:
+        raise ValueError("R was not clamped at its upper limit")
+    if 65535 not in [word & 0xFFFF for word in case.tables[1 - case.set]]:
+        raise ValueError("the rewrite did not saturate")
+    for entry in range(0, 256, 7):
+        case.table_read(entry)
+
+    # without adaptation, a table write meets the swap
+    case.note(5)
+    case.write(CONTROL, FRAME_ALIGN)
+    case.trigger()
+    case.read_status()
+    case.frame(case.hold_at + 40)
+    case.hold(case.hold_at + 200)
+    case.late_table_access(17, 6, 0x0123ABCD)
+    case.table_read(17)
+    case.complete()
+    case.read_status()
+    case.hold(case.hold_at + 600)
+    case.wait_held()
+    return case
+
+
 RUNS = [case_workload, case_resets, case_sweep, case_ring, case_collide, case_delays,
-        case_review, case_align, case_rfdelay, case_steps]
+        case_review, case_align, case_rfdelay, case_steps, case_extremes]
 
 
 def main():
