@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] route_common.tcl]
 
 load_route_stage cts
+release_fence
 
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1

@@ -20,3 +20,17 @@ proc load_route_stage {name} {
     }
     read_constraints
 }
+
+# Once the tree is built every cell is in place, and legalization only
+# has to fit repair buffers. The fence's group annealing takes several
+# minutes a call at this size, so the fence is lifted for those stages.
+proc release_fence {} {
+    set released 0
+    foreach group [[block] getGroups] {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+            incr released
+        }
+    }
+    puts "region: fence lifted from $released cells"
+}

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------
+# signoff_all.sh
+# Sign-off run and the project's own checks
+# ------------------------------------------------------------------
+set -uo pipefail
+
+out=${SIGNOFF_FULL_OUT:-build/signoff/texel_eta}
+logs=${FLOW_DIR:-build/texel_eta}/logs
+mkdir -p "$logs"
+
+declare -a names results
+
+# Every check runs, whatever an earlier one gave
+run_check() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@" > "$logs/signoff_$name.log" 2>&1; then
+        results+=("PASS")
+    else
+        results+=("FAIL")
+    fi
+    names+=("$name")
+    tail -3 "$logs/signoff_$name.log"
+}
+
+run_check signoff signoff run signoff/texel_eta.toml --out "$out"
+for target in scan-shift scan-shift-negative clock-tree-report clock-tree-report-negative \
+              utilization utilization-negative regfile-slack-routed regfile-slack-routed-negative \
+              xcheck xcheck-negative; do
+    run_check "$target" make --no-print-directory "$target"
+done
+
+verdict=$(grep -h "^SIGNOFF " "$logs/signoff_signoff.log" | tail -1)
+echo
+echo "sign-off: ${verdict:-no verdict}"
+failed=0
+for index in "${!names[@]}"; do
+    printf '%-32s %s\n' "${names[$index]}" "${results[$index]}"
+    [[ ${results[$index]} == PASS ]] || failed=1
+done
+[[ $verdict == "SIGNOFF PASS"* ]] || failed=1
+exit $failed
