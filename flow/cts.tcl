@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] route_common.tcl]
 
 load_route_stage placed
+release_fence
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
