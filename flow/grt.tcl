@@ -24,33 +24,36 @@ foreach {layer adjustment} $route_adjustments {
 # ------------------------------------------------------------------
 
 # The RTL ties scan_out low through a tie cell and a buffer. Stitching
-# moved the ports onto the chains, which left those drivers on nets with
-# no load, where the netlist would show them fighting the chain outputs.
-set removed 1
+# moved the ports onto the chains, which left those buffers driving nets
+# with no load, where the netlist would show them fighting the chain
+# outputs. Only buffers fed by a tie cell are taken, so that the tree's
+# dummy loads stay.
+proc unloaded {net} {
+    return [expr {$net eq "NULL" || (![llength [$net getBTerms]] && [llength [$net getITerms]] <= 1)}]
+}
+
 set dead 0
-while {$removed} {
-    set removed 0
-    foreach inst [[block] getInsts] {
-        if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} continue
-        set loaded 0
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL"} continue
-            if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} { set loaded 1 }
-        }
-        if {$loaded} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$iterm isOutputSignal]} {
-                $iterm disconnect
-                if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
-            }
-        }
-        puts "dead driver: [plain_name $inst] ([[$inst getMaster] getName])"
+foreach tie [[block] getInsts] {
+    if {![string match TIE* [[$tie getMaster] getName]]} continue
+    set tie_net ""
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} { set tie_net [$iterm getNet] }
+    }
+    if {$tie_net eq "" || $tie_net eq "NULL"} continue
+    foreach load [$tie_net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {![unloaded $output]} continue
+        puts "dead driver: [plain_name $inst] ([[$inst getMaster] getName]) on [plain_name $tie]"
         odb::dbInst_destroy $inst
-        incr removed
+        if {$output ne "NULL"} { odb::dbNet_destroy $output }
         incr dead
+    }
+    if {![llength [$tie_net getITerms]] || [llength [$tie_net getITerms]] == 1 && ![llength [$tie_net getBTerms]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
     }
 }
 puts "dead drivers: $dead removed"
