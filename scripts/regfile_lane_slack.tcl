@@ -3,30 +3,64 @@
 # SLVT share and register-file-to-lane slack
 # ------------------------------------------------------------------
 
-source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
+source [file join [file dirname [file normalize [info script]]] .. flow route_common.tcl]
 
+if {[info exists ::env(THREADS)]} {
+    set_thread_count $::env(THREADS)
+}
+
+# ------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------
+
+# The steps of load_route_stage, taken one by one because the SDC has
+# to know whether a clock tree is built before it is read
 read_libraries
 read_db $::env(CHECK_ODB)
+foreach vt $vt_list {
+    set library asap7sc7p5t_28_[vt_tag $vt]_1x_220121a
+    if {[[ord::get_db] findLib $library] eq "NULL"} {
+        read_lef $platform_dir/lef/$library.lef
+    }
+}
+
+set tree_built 0
+foreach port {clk ring_clk} {
+    foreach iterm [[[[block] findBTerm $port] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+            set tree_built 1
+        }
+    }
+}
+set ::clock_tree_built $tree_built
 read_constraints
-estimate_parasitics -placement
+
+proc has_route_guides {} {
+    foreach net [[block] getNets] {
+        if {[llength [$net getGuides]]} { return 1 }
+    }
+    return 0
+}
+
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(CHECK_SPEF)
+    }
+    puts "parasitics: SPEF $::env(CHECK_SPEF)"
+} elseif {[has_route_guides]} {
+    estimate_parasitics -global_routing
+    puts "parasitics: estimated from the global routing guides"
+} else {
+    if {$tree_built} { set_wire_rc -clock -layer $cts_wire_layer }
+    estimate_parasitics -placement
+    puts "parasitics: estimated from placement"
+}
+puts "mode: merged, clocks [expr {$tree_built ? "propagated through the built tree" : "ideal"}]"
 
 set failures 0
 
 # ------------------------------------------------------------------
-# Threshold mix
-# ------------------------------------------------------------------
-
-set summary [cell_summary]
-set share [expr {double([dict get $summary slvt]) / [dict get $summary cells]}]
-puts [format "SLVT cells: %d of %d (%.1f%%), limit %.0f%%" [dict get $summary slvt] \
-    [dict get $summary cells] [expr {100 * $share}] [expr {100 * $slvt_share_max}]]
-if {$share > $slvt_share_max} {
-    puts "FAIL: SLVT share above its limit"
-    incr failures
-}
-
-# ------------------------------------------------------------------
-# Register file to lanes
+# Register file and lanes
 # ------------------------------------------------------------------
 
 set registers {}
@@ -52,6 +86,29 @@ proc module_registers {module} {
 set regfile [module_registers lane_regfile]
 set lanes   [module_registers mac_lane]
 puts "register file: [llength $regfile] registers, lanes: [llength $lanes] registers"
+
+# A damage is applied to the timed design, so that it can take its
+# target from a path
+if {[info exists ::env(CHECK_DAMAGE)]} {
+    source $::env(CHECK_DAMAGE)
+}
+
+# ------------------------------------------------------------------
+# Threshold mix
+# ------------------------------------------------------------------
+
+set summary [cell_summary]
+set share [expr {double([dict get $summary slvt]) / [dict get $summary cells]}]
+puts [format "SLVT cells: %d of %d (%.1f%%), limit %.0f%%" [dict get $summary slvt] \
+    [dict get $summary cells] [expr {100 * $share}] [expr {100 * $slvt_share_max}]]
+if {$share > $slvt_share_max} {
+    puts "FAIL: SLVT share above its limit"
+    incr failures
+}
+
+# ------------------------------------------------------------------
+# Paths between register file and lanes
+# ------------------------------------------------------------------
 
 foreach corner {slow fast} {
     foreach {label from to} [list "register file to lanes" $regfile $lanes "lanes to register file" $lanes $regfile] {
