@@ -87,7 +87,12 @@ puts "clock trunk: $trunks nets on the double rule"
 # ------------------------------------------------------------------
 
 pin_access
-global_route -congestion_report_file [file join $build_dir grt_congestion.rpt] -congestion_iterations 100
+# Timing-driven global routing recomputes slack inside every maze pass,
+# which took over 15 minutes here against 2 without it, and the design
+# routes with no overflow and half its tracks free. Timing is repaired
+# on the routed parasitics below instead.
+global_route -congestion_report_file [file join $build_dir grt_congestion.rpt] -congestion_iterations 100 \
+    -critical_nets_percentage 0 -verbose
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
