@@ -91,7 +91,7 @@ gds: final
 
 CHECK_ODB    ?= $(FLOW_DIR)/placed.odb
 
-.PHONY: flow-ci check-floorplan check-floorplan-negative regfile-slack signoff-early record-run bumps
+.PHONY: flow-ci check-floorplan check-floorplan-negative regfile-slack signoff-early record-run bumps views signoff
 
 # CI stops after legalization, the first database with every cell on a row
 flow-ci: legal
@@ -120,10 +120,40 @@ SIGNOFF_OUT  ?= $(FLOW_DIR)/signoff_early
 signoff-early: placed
 	signoff run signoff/texel_eta.toml --early $(FLOW_DIR)/placed.odb --out $(SIGNOFF_OUT)
 
+# Hand-off views: Liberty at each corner in a session of its own, and the
+# abstract with the slow one
+views: gds
+	@for corner in slow typical fast; do \
+	    echo "views: $$corner"; \
+	    VIEW_CORNER=$$corner $(RUN_OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 || \
+	    { echo "views: $$corner failed, see $(FLOW_DIR)/logs/views_$$corner.log"; exit 1; }; \
+	done
+
+# Everything from a clean checkout to GDS, then sign-off and the own checks
+signoff: views
+	bash scripts/signoff_all.sh
+
 # The IR sources under the supply bumps are generated from the power grid
 bumps: pdn
 	CHECK_ODB=$(FLOW_DIR)/pdn.odb $(RUN_OPENROAD) scripts/bump_sources.tcl
 	git diff --exit-code --stat signoff/texel_eta.bumps.toml
+
+# Congestion of the last global route, from its guides. The region and
+# macros come from the tree database, as grt lifts the fence. The target
+# does not depend on grt, so that a picture never reruns the flow.
+CONGESTION_ODB   ?= $(FLOW_DIR)/cts.odb
+CONGESTION_GUIDE ?= $(FLOW_DIR)/grt.guide
+CONGESTION_GRID  ?= $(FLOW_DIR)/congestion_grid.txt
+
+.PHONY: congestion-map
+
+congestion-map:
+	@test -f $(CONGESTION_ODB) || { echo "congestion-map: no database $(CONGESTION_ODB)"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/logs runs
+	@CHECK_ODB=$(CONGESTION_ODB) CONGESTION_GRID=$(CONGESTION_GRID) \
+	    $(RUN_OPENROAD) scripts/congestion_grid.tcl > $(FLOW_DIR)/logs/congestion_grid.log 2>&1 || \
+	    { echo "congestion-map: the grid export failed, see $(FLOW_DIR)/logs/congestion_grid.log"; exit 1; }
+	$(PYTHON) scripts/congestion_map.py $(CONGESTION_GUIDE) $(CONGESTION_GRID) flow/route_settings.tcl runs/congestion_grt.png
 
 # make record-run RUN=name appends the figures of FLOW_DIR to runs/runs.csv
 record-run:
@@ -141,6 +171,62 @@ xcheck:
 # Broken copies of the RTL, each of which must fail the check
 xcheck-negative:
 	bash scripts/xcheck.sh --negative
+
+SCAN_ODB     ?= $(FLOW_DIR)/final.odb
+
+.PHONY: scan-shift scan-shift-negative
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(SCAN_ODB)
+
+# A netlist copy with two SI nets swapped, which must fail
+scan-shift-negative:
+	$(PYTHON) scripts/scan_shift.py --negative $(SCAN_ODB)
+
+# Layout checks on the routed database. Without its SPEF the timed ones
+# run on estimated parasitics and say so.
+ROUTED_ODB   ?= $(FLOW_DIR)/final.odb
+ROUTED_SPEF  ?= $(FLOW_DIR)/final.spef
+
+.PHONY: clock-tree-report clock-tree-report-negative utilization utilization-negative
+.PHONY: regfile-slack-routed regfile-slack-routed-negative
+
+# $(call routed_run,script,damage,timed)
+routed_run = test -f $(ROUTED_ODB) || { echo "$@: no database $(ROUTED_ODB)"; exit 1; }; \
+    spef=; $(if $(3),if [ -f $(ROUTED_SPEF) ]; then spef=$(ROUTED_SPEF); \
+    else echo "$@: parasitics are estimated as there is no SPEF at $(ROUTED_SPEF)"; fi;) \
+    CHECK_ODB=$(ROUTED_ODB) CHECK_SPEF=$$spef $(if $(2),CHECK_DAMAGE=$(2)) \
+    $(RUN_OPENROAD) scripts/$(1).tcl
+
+# $(call expect_failure,script,damage,timed,patterns): every pattern
+# must appear in a FAIL line of the damaged run
+expect_failure = log=$(FLOW_DIR)/logs/$(1)_negative.log; mkdir -p $(FLOW_DIR)/logs; \
+    if ( $(call routed_run,$(1),$(2),$(3)) ) > $$log 2>&1; then \
+    echo "$@: the damaged database passed"; exit 1; fi; \
+    for pattern in $(4); do grep -q "^FAIL: .*$$pattern" $$log || \
+    { echo "$@: no failure on $$pattern, see $$log"; exit 1; }; done; \
+    echo "$@: the damaged database failed as it should, see $$log"
+
+clock-tree-report:
+	@$(call routed_run,clock_tree_report,,timed)
+
+# One leaf cluster hung on the port net and one leaf driver made tiny
+clock-tree-report-negative:
+	@$(call expect_failure,clock_tree_report,tests/cases/clock_tree_damage.tcl,timed,"port net" "skew")
+
+utilization:
+	@$(call routed_run,utilization)
+
+# Stretched die, lowered core, upsized region cells and a row without taps
+utilization-negative:
+	@$(call expect_failure,utilization,tests/cases/utilization_damage.tcl,,"die aspect" "core aspect" "at synthesis" "region density" "no tap")
+
+regfile-slack-routed:
+	@$(call routed_run,regfile_lane_slack,,timed)
+
+# 40% of the cells on SLVT and a loaded register-file read net
+regfile-slack-routed-negative:
+	@$(call expect_failure,regfile_lane_slack,tests/cases/regfile_slack_damage.tcl,timed,"SLVT share" "negative slack at slow")
 
 # ------------------------------------------------------------------
 # Verification
