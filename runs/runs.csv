@@ -2,3 +2,5 @@ run,stage,setup_wns_slow_ps,setup_tns_slow_ps,setup_wns_fast_ps,hold_wns_fast_ps
 run1_lvt_crossings_open,placed,-208.9,-33425.2,-119.3,-3.8,0.0992,n/a,108353,6714,13855.1,39637.7,0.5444,0.0000
 run2_lvt,placed,-33.3,-221.2,215.8,-3.8,0.0992,n/a,108323,6684,13854.0,39637.7,0.5444,0.0000
 run3_lvt_region_adopt,placed,-33.3,-221.2,215.8,-3.8,0.0992,n/a,108323,6684,13854.0,39637.7,0.5444,0.0000
+run4_cts,cts,10.1,0.0,192.6,10.1,n/a,n/a,114422,12727,14412.9,39637.7,0.5585,0.0041
+run4_grt,grt,-2.6,-3.9,190.1,8.2,0,n/a,114989,13302,14494.3,39637.7,0.5606,0.0150

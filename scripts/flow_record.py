@@ -9,7 +9,7 @@ import re
 import sys
 
 STAGES = ["synth", "floorplan", "macros", "pins", "pdn", "taps", "scan",
-          "global_place", "legal", "placed"]
+          "global_place", "legal", "placed", "cts", "grt", "route", "eco", "final"]
 COLUMNS = ["run", "stage", "setup_wns_slow_ps", "setup_tns_slow_ps", "setup_wns_fast_ps",
            "hold_wns_fast_ps", "overflow", "drc", "cells", "buffers", "cell_area_um2",
            "core_area_um2", "utilization", "slvt_share"]
@@ -29,7 +29,7 @@ def main():
         sys.exit(f"flow_record: no finished stage in {folder}")
 
     figures = {"run": run, "stage": reached, "drc": "n/a"}
-    for stage in ("legal", "placed"):
+    for stage in ("legal", "placed", "cts", "grt", "final"):
         path = os.path.join(folder, f"{stage}.metrics")
         if os.path.isfile(path):
             with open(path) as stream:
@@ -50,7 +50,23 @@ def main():
                     last[fields[5].strip("() ")] = float(fields[1])
         if last:
             overflow = f"{max(last.values()):.4f}"
+    # From global routing on, the router's own total overflow
+    log = os.path.join(folder, "logs", "grt.log")
+    if os.path.isfile(log):
+        with open(log) as stream:
+            totals = [line.split()[-1] for line in stream if line.startswith("Total ") and "/" in line]
+        if totals:
+            overflow = totals[-1]
     figures["overflow"] = overflow
+
+    # Violations left by the last detailed routing
+    for stage in ("route", "eco"):
+        log = os.path.join(folder, "logs", f"{stage}.log")
+        if os.path.isfile(log):
+            with open(log) as stream:
+                counts = re.findall(r"Number of violations = (\d+)", stream.read())
+            if counts:
+                figures["drc"] = counts[-1]
 
     missing = [column for column in COLUMNS if column not in figures]
     if missing:
