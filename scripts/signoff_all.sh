@@ -25,7 +25,8 @@ run_check() {
     tail -3 "$logs/signoff_$name.log"
 }
 
-run_check signoff signoff run signoff/texel_eta.toml --out "$out"
+# SIGNOFF_RECORD=1 renews runs/signoff.csv, which later runs are held to
+run_check signoff signoff run signoff/texel_eta.toml --out "$out" ${SIGNOFF_RECORD:+--record}
 for target in scan-shift scan-shift-negative clock-tree-report clock-tree-report-negative \
               utilization utilization-negative regfile-slack-routed regfile-slack-routed-negative \
               xcheck xcheck-negative; do
