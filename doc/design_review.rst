@@ -119,22 +119,28 @@ The findings of the first review are listed below.
        from the first synthesis (doc/integration.rst).
      - placement run: density per region and the congestion map of the
        register-file region.
-     - region density 0.57 under the 0.60 cap (flow run ``run2``); the
-       congestion map needs global routing, not yet run: open
+     - region density 0.57 under the 0.60 cap (flow run ``run2``); global
+       route of run4 without overflow, congestion map
+       ``runs/congestion_grt.png`` with the hot spot in the region's east
+       half (8.9% of its gcells over capacity on some layer): passes
    * - 10
      - Macro clock pins sit 84 um deep in their channels.
      - medium
      - North pairs R180 and MX, ENVCAP MX, table pair MY and R0.
      - floorplan check of macro orientations; clock slew at the macro pins
        after the clock tree.
-     - orientations held by ``make check-floorplan`` in CI; the clock tree
-       is not built yet, so the slew half is open
+     - orientations held by ``make check-floorplan`` in CI; after the
+       tree of run4 the macros hang on leaves 1.6 to 20.5 um away and the
+       worst clock-pin slew is 80.9 ps at SS; the limit is at typical and
+       is judged by signoff on the final layout, not yet run: open
    * - 11
      - Static IR exceeds 3% at 60 mW, and M6 never meets M8.
      - medium
      - Grid sized for 60 mW with M7 straps; IR sources at bump pads.
      - signoff ``ir`` on the routed database.
-     - open: no routed database yet
+     - IR sources are 20 um bump pads on a 50 um pitch
+       (``signoff/texel_eta.bumps.toml``); signoff ``ir`` has not run on
+       a final database yet: open
 
 3 Second review
 ===============

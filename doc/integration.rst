@@ -85,6 +85,16 @@ one destination period, with the hold check cut. Both resets are
 asynchronous at the pins, synchronized in their own domain and then act
 synchronously. Each must be held for at least 8 ``ring_clk`` cycles.
 
+Each clock has its own tree, rooted in a BUFx16f next to its pin, with
+leaf clusters of at most 16 flip-flops within 30 um. The macros' clock
+pins are left out of the tree builder, which would give them a shorter
+tree of their own, and are joined to the nearest ungated leaf of the
+register tree instead. Nets between clock buffers are routed with double
+width and spacing. In run4 the insertion delay of ``clk`` at the slow
+corner is 301 to 367 ps at the flip-flops, with gated branches arriving
+earlier. Port budgets count from the mean register arrival of each clock,
+which the constraints read from the built tree.
+
 6 Power
 =======
 
@@ -96,7 +106,11 @@ carries the supply pins. The SRAM macros are taken at 3 mW per 256x128 and
 
 The top level feeds the block from bumps on a 50 um pitch for each rail, so
 static IR is judged with each source a bump pad's footprint on M9 at that
-pitch. The block's share of the 3% static drop limit is the whole limit,
+pitch. VDD bumps are centred on the die and VSS bumps are offset by half
+a pitch in both axes, which gives 15 VDD and 8 VSS bumps whose 20 um pads
+lie inside the die. Each pad feeds the M9 straps of its net under it, at
+points 5 um apart (``signoff/texel_eta.bumps.toml``, written by
+``scripts/bump_sources.tcl`` from the grid). The block's share of the 3% static drop limit is the whole limit,
 because the transceiver's grid above it is not part of this block.
 
 7 Hand-off
