@@ -42,8 +42,10 @@ their typical-only views and is an estimate.
 | Synthesized cells | at most 150,000 (signoff size) | 107,173 | signoff size |
 | Starting utilization | 52% | 51.8% | scripts/utilization.tcl |
 | SLVT share | at most 32% | 1.5% | run4, `grt` stage |
-| Register file to lanes, setup slack | positive at SS and FF | +321.2 ps SS, +601.0 ps FF | scripts/regfile_lane_slack.tcl on run4 `cts` |
-| Clock skew, clk | project limit 60 ps at SS | 60.9 ps SS, 35.5 ps FF | scripts/clock_tree_report.tcl on run4 `cts` |
+| Register file to lanes, setup slack | positive at SS and FF | +28.8 ps SS, +358.2 ps FF | scripts/regfile_lane_slack.tcl on run4 `grt`, global-route parasitics |
+| Clock skew, clk | project limit 60 ps at SS | 66.0 ps SS, 38.6 ps FF | scripts/clock_tree_report.tcl on run4 `grt` |
+| Worst clock-pin slew | 60 ps at TT (judged by signoff) | 86.4 ps SS, 57.1 ps FF | scripts/clock_tree_report.tcl on run4 `grt` |
+| Scan chains | every flop, shift without error | 9 chains pass, broken copy fails | scripts/scan_shift.py on run4 `grt` |
 | Coverage | 90% of lines and branches | 99.35% lines, 98.87% branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants |
 | Static IR drop | 3% a rail | not measured | no final database |
@@ -75,8 +77,8 @@ Open, and not signed off:
   the RTL, but 959 of 11,245 registers are unmatched or unproved, because
   synthesis merged equal registers across the lanes and renamed the
   square-root arrays (signoff/pending).
-- clk skew between registers is 60.9 ps at SS, over the project's own
-  60 ps limit, and gated branches arrive up to 170 ps before ungated
+- clk skew between registers is 66.0 ps at SS on global-route
+  parasitics, over the project's own 60 ps limit, and gated branches arrive up to 170 ps before ungated
   ones; hold repair added 5,139 buffers.
 - The design is about twice the planned cell count (runs/lanes.rst).
 - Three multitone convergence tests of the model are expected failures.
