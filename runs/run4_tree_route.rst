@@ -98,3 +98,28 @@ Global-route overflow      n/a         n/a         0
 The gated branches' early arrival is left as the tree builder made it.
 Clock-pin slew at the typical corner, which the specification limits to
 60 ps, is judged by sign-off on the routed layout.
+
+6 Detailed routing and extraction
+=================================
+
+Detailed routing (``flow/route.tcl``, 8 threads) took 8709 s: 10 minutes
+of pin access, 24 minutes for the first pass (7,325 violations) and 64
+iterations in all. Ten violations remain::
+
+    9 x Rect Only on M5, on the double-width trunks clknet_5_2_0_clk_regs,
+        clknet_5_16_0_clk_regs and clknet_3_0__leaf_ring_clk
+    1 x Metal Spacing on M5 between the pins ring_clk and ring_rst_n,
+        at (77.59, 0.00) on the south edge
+
+The first kind comes from the trunk rule's double width on M5, which
+leaves jogs that are not rectangles; the rule should widen only M6 and
+M7 there. The second is a pin pair placed one track apart on the south
+edge. Both need a change to a stage before routing, so they stand in
+``signoff/pending``. ``check_antennas`` found nothing (ASAP7 has no
+antenna rules).
+
+Extracted with the kit's rules (``flow/eco.tcl``), the routed database
+gives -73.4 ps setup at SS (TNS -1.10 ns), +196.0 ps at FF, and hold
+-13.3 ps at SS and -9.6 ps at FF, against -2.6 ps and +8.2 ps on
+global-route parasitics. The ECO stage then resized or added 135 cells
+and routed 308 nets again.

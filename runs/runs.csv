@@ -4,3 +4,4 @@ run2_lvt,placed,-33.3,-221.2,215.8,-3.8,0.0992,n/a,108323,6684,13854.0,39637.7,0
 run3_lvt_region_adopt,placed,-33.3,-221.2,215.8,-3.8,0.0992,n/a,108323,6684,13854.0,39637.7,0.5444,0.0000
 run4_cts,cts,10.1,0.0,192.6,10.1,n/a,n/a,114422,12727,14412.9,39637.7,0.5585,0.0041
 run4_grt,grt,-2.6,-3.9,190.1,8.2,0,n/a,114989,13302,14494.3,39637.7,0.5606,0.0150
+run4_route_extracted,route,-73.4,-1104.8,196.0,-9.6,0,10,114989,13302,14494.3,39637.7,0.5606,0.0150
