@@ -34,6 +34,9 @@ their typical-only views and is an estimate.
 | Setup at FF | 0 | +190.1 ps | run4, `grt` stage |
 | Hold at FF | 0 | +8.2 ps | run4, `grt` stage |
 | Global-route overflow | 0 | 0 | run4, `grt` stage |
+| Setup at SS, routed and extracted, before the ECO | 0 | -73.4 ps (TNS -1.10 ns) | run4, `eco` stage |
+| Hold, routed and extracted, before the ECO | 0 | -13.3 ps SS, -9.6 ps FF | run4, `eco` stage |
+| Detailed-route markers | 0 | 10 (9 Rect Only on M5 clock trunks, 1 pin spacing) | run4, `route` stage |
 | Envelope latency | at most 30 cycles | 23 cycles | signoff bench, run workload |
 | Envelope throughput | 983.04 MSps | 983.23 MSps | signoff bench, run workload |
 | Iteration cycles times LANES | at most 32,768 | 8,543 x 3 = 25,629 | signoff bench, run workload |
@@ -69,10 +72,16 @@ from a report, a review finding or a failing test, named in its commit.
 
 Open, and not signed off:
 
-- Detailed routing, the ECO stage, fill, GDS and the full `signoff run`
-  of run4 had not completed when this checkout was made, so slack after
-  extraction, clock slew at typical, IR drop, DRC and LVS are unmeasured.
-  `make signoff` has not yet run from a clean checkout.
+- run4 is routed with 10 markers left (signoff/pending). The ECO stage
+  (135 cells resized or added, 308 nets routed again against -73.4 ps of
+  extracted setup slack at SS), fill, GDS, the hand-off views and the full
+  `signoff run` had not completed when this checkout was made, so
+  signed-off slack, clock slew at typical, IR drop, DRC and LVS are
+  unmeasured. `make signoff` has not yet run from a clean checkout.
+- The clock trunks' double width on M5 leaves Rect Only markers, and the
+  `ring_clk` and `ring_rst_n` pins sit one track apart on the south edge.
+  Both need a change before routing (trunk rule on M6 and M7 only, wider
+  pin spacing).
 - signoff `rtl`: all 34 outputs and 781 macro inputs are proved equal to
   the RTL, but 959 of 11,245 registers are unmatched or unproved, because
   synthesis merged equal registers across the lanes and renamed the
