@@ -123,3 +123,16 @@ gives -73.4 ps setup at SS (TNS -1.10 ns), +196.0 ps at FF, and hold
 -13.3 ps at SS and -9.6 ps at FF, against -2.6 ps and +8.2 ps on
 global-route parasitics. The ECO stage then resized or added 135 cells
 and routed 308 nets again.
+
+7 ECO stage
+===========
+
+The ECO stage's detailed routing failed. After the repair, the router's
+first pass reported 3,932,018 violations and 17,469 connectivity breaks
+(``checkConnectivity break, net fb_i[1]`` and others), as if the existing
+wiring were not taken over, and the process then stopped on signal 11
+after 2016 s. No ``eco.odb`` was written, so fill, GDS, the views and the
+full sign-off run did not follow. The stage extracts parasitics before
+it repairs, and extraction drops the router's patches; the next attempt
+should repair on a SPEF read into a fresh load of ``route.odb`` and
+destroy only the wires of the nets whose pins moved.

@@ -73,11 +73,12 @@ from a report, a review finding or a failing test, named in its commit.
 Open, and not signed off:
 
 - run4 is routed with 10 markers left (signoff/pending). The ECO stage
-  (135 cells resized or added, 308 nets routed again against -73.4 ps of
-  extracted setup slack at SS), fill, GDS, the hand-off views and the full
-  `signoff run` had not completed when this checkout was made, so
-  signed-off slack, clock slew at typical, IR drop, DRC and LVS are
-  unmeasured. `make signoff` has not yet run from a clean checkout.
+  resized or added 135 cells against -73.4 ps of extracted setup slack at
+  SS, but its detailed routing failed (3.9 million violations in its first
+  pass, then signal 11; runs/run4_tree_route.rst), so fill, GDS, the
+  hand-off views and the full `signoff run` did not follow. Signed-off
+  slack, clock slew at typical, IR drop, DRC and LVS are unmeasured, and
+  `make signoff` has not yet run from a clean checkout.
 - The clock trunks' double width on M5 leaves Rect Only markers, and the
   `ring_clk` and `ring_rst_n` pins sit one track apart on the south edge.
   Both need a change before routing (trunk rule on M6 and M7 only, wider
