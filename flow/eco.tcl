@@ -101,8 +101,6 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 
 detailed_route \
-    -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer \
     -droute_end_iter $drt_end_iteration \
     -output_drc [file join $build_dir eco_drc.rpt] \
     -verbose 1

@@ -19,9 +19,10 @@ if {![grt::have_routes]} {
 # Detailed routing
 # ------------------------------------------------------------------
 
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_routing_layers -clock  $min_clock_layer-$max_routing_layer
+
 detailed_route \
-    -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer \
     -droute_end_iter $drt_end_iteration \
     -output_drc [file join $build_dir route_drc.rpt] \
     -drc_report_iter_step 10 \
