@@ -73,16 +73,17 @@ endef
 $(eval $(call route_stage,cts,placed,placed.odb))
 $(eval $(call route_stage,grt,cts,cts.odb))
 # Line-buffered, so that the long routing runs can be followed in the log
-# $(call routed_stage,stage,previous stage,input file)
+# $(call routed_stage,stage,previous stage,input file[,further inputs])
 define routed_stage
 $(1): $(2)
 	@$$(STAGE) $(1) --outputs $$(FLOW_DIR)/$(1).odb \
-	    --inputs $$(FLOW_DIR)/$(3) flow/$(1).tcl $$(FLOW_COMMON) $$(ROUTE_COMMON) \
+	    --inputs $$(FLOW_DIR)/$(3) flow/$(1).tcl $$(FLOW_COMMON) $$(ROUTE_COMMON) $(4) \
 	    --variables VT_LIST --log $$(FLOW_DIR)/logs/$(1).log -- stdbuf -oL -eL $$(RUN_OPENROAD) flow/$(1).tcl
 endef
 
 $(eval $(call routed_stage,route,grt,grt.odb))
-$(eval $(call routed_stage,eco,route,route.odb))
+# The ECO stage extracts in child sessions of flow/extract.tcl
+$(eval $(call routed_stage,eco,route,route.odb,flow/extract.tcl))
 $(eval $(call routed_stage,final,eco,eco.odb))
 
 # Repair after the tree may use SLVT, so the stream-out reads both layouts

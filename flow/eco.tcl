@@ -4,6 +4,11 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] route_common.tcl]
+set flow_scripts [file dirname [file normalize [info script]]]
+
+# Slew and capacitance margin, in percent, of the repair on the routed
+# database
+set eco_design_margin 20
 
 load_route_stage route
 release_fence
@@ -15,15 +20,23 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_routing_layers -clock  $min_clock_layer-$max_routing_layer
 
-set rules [file join $platform_dir rcx_patterns.rules]
-define_process_corner -ext_model_index 0 X
-
-# The kit has one extraction rule set, which stands for both corners
-proc extract_both_corners {name} {
-    global rules build_dir
-    extract_parasitics -ext_model_file $rules
+# Extraction runs in a child session (flow/extract.tcl): OpenRCX rewrites
+# the wires it reads, and the router would then start again from broken
+# connections. The kit has one rule set, read for both corners.
+proc extract_stage {name} {
+    global build_dir flow_scripts
     set spef [file join $build_dir $name.spef]
-    write_spef $spef
+    set log  [file join $build_dir logs ${name}_extract.log]
+    set ::env(EXTRACT_STAGE) $name
+    set ::env(EXTRACT_SPEF)  $spef
+    puts "eco: extracting $name in a child session, log in $log"
+    if {[catch {exec [info nameofexecutable] -no_splash -exit -threads [ord::thread_count] \
+                     [file join $flow_scripts extract.tcl] >& $log} message]} {
+        error "eco: extraction of $name failed: $message"
+    }
+    if {![file exists $spef]} {
+        error "eco: extraction of $name wrote no $spef"
+    }
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
@@ -37,16 +50,21 @@ proc report_slack {label} {
     }
 }
 
-extract_both_corners route
+extract_stage route
 report_slack "before ECO"
+foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -group_path_count 5 -format end
+    report_checks -path_delay min -corner $corner -group_path_count 5 -format end
+}
 
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
-# Extraction drops the router's patches, so an unchanged database is
-# copied rather than written again
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical slew and capacitance misses"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
     puts "eco: no violation on the routed database, nothing changed"
     file copy -force [file join $build_dir route.odb] [file join $build_dir eco.odb]
+    file copy -force [file join $build_dir route.spef] [file join $build_dir eco.spef]
     exit
 }
 
@@ -60,7 +78,13 @@ foreach inst [[block] getInsts] {
 }
 
 global_route -start_incremental
-if {$setup_slack < 0} {
+# Routed wires in the dense register-file region carry about twice the
+# capacitance that global routing estimated, which left slew and
+# capacitance misses there (run4: 1,733 pins over the 320 ps slew limit
+# at SS). New and changed nets are estimated from global routing again,
+# so the repair keeps a margin.
+repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+if {[sta::worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 0 -skip_buffer_removal
 }
 if {[sta::worst_slack -min] < 0} {
@@ -118,5 +142,9 @@ require_legal_macros
 check_placement -verbose
 save_stage eco
 
-extract_both_corners eco
+extract_stage eco
 report_slack "after ECO"
+foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -group_path_count 5 -format end
+    report_checks -path_delay min -corner $corner -group_path_count 5 -format end
+}

@@ -62,9 +62,12 @@ puts "dead drivers: $dead removed"
 # Clock trunk rule
 # ------------------------------------------------------------------
 
-# Nets between clock buffers get double width and spacing. Leaf nets
-# to the flops keep the default rule, so that pin access stays easy.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Nets between clock buffers get double spacing on M4 to M7 and double
+# width on M6 and M7. Leaf nets to the flops keep the default rule, so
+# that pin access stays easy. Double width on M4 and M5 left the router
+# jogs that broke the rectangle-only rule of M5, and a wide M5 stub at
+# the ring_clk port broke spacing to the next port (run4).
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M4:M7 *2}
 set trunks 0
 foreach net [[block] getNets] {
     if {[$net getSigType] ne "CLOCK" && ![regexp {^(clk|ring_clk)$|^clknet_} [$net getName]]} continue
@@ -103,7 +106,7 @@ report_wns
 # Repair on global-route parasitics
 # ------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin $route_design_margin -cap_margin $route_design_margin
 global_route -start_incremental
 adopt_region_cells
 detailed_placement

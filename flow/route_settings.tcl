@@ -17,8 +17,10 @@ set vt_list             {LVT SLVT}
 
 set cts_root_buffer     BUFx16f_ASAP7_75t_L
 set cts_buffers         {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_cluster_size    16
-set cts_cluster_diameter 30
+# Leaf clusters of 16 sinks within 30 um gave 61.6 ps of clock-pin slew
+# at TT once routed (limit 60), so the leaves are smaller
+set cts_cluster_size    12
+set cts_cluster_diameter 25
 set cts_wire_layer      M5
 set macro_clock_pin     clk
 
@@ -35,7 +37,13 @@ set hold_buffer_percent 10
 # ------------------------------------------------------------------
 
 set route_adjustments   {M2 0.45 M3 0.35 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
-set route_setup_margin  5
+
+# Routed nets of the register-file region carry 1.2 to 1.6 times the
+# wire capacitance that global routing estimates for them (run4, nets
+# over 10 fF, median and 90th percentile), so repair at global route
+# keeps these margins (slew and capacitance in percent, setup in ps)
+set route_design_margin 30
+set route_setup_margin  25
 set route_hold_margin   8
 set drt_end_iteration   64
 set antenna_iterations  5
