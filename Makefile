@@ -37,7 +37,7 @@ RTL_FILES    = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open(
 synth:
 	@mkdir -p $(FLOW_DIR)/logs
 	@$(STAGE) synth --outputs $(FLOW_DIR)/synth.v \
-	    --inputs $(RTL_FILES) flow/config.mk flow/synth.sh \
+	    --inputs $(RTL_FILES) flow/config.mk flow/synth.sh flow/synth_canonicalize.tcl \
 	    --variables VT_LIST --log $(FLOW_DIR)/logs/synth.log -- bash flow/synth.sh
 	@grep -E "Chip area|cells$$" $(FLOW_DIR)/synth_stat.txt | tail -3
 

@@ -22,6 +22,7 @@ export ASAP7_USE_VT           ?= LVT
 export ABC_CLOCK_PERIOD_IN_PS  = 941
 export ABC_AREA               ?= 1
 export SYNTH_ARGS             ?= -noabc
+export SYNTH_CANONICALIZE_TCL  = $(PROJECT_DIR)/flow/synth_canonicalize.tcl
 
 # The stock adder map (FAx1, HAxp5) gives slow carry chains at this period
 export ADDER_MAP_FILE          =
