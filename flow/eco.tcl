@@ -109,25 +109,91 @@ foreach inst [[block] getInsts] {
 }
 
 # Every net on a changed cell is routed again
-set touched {}
-foreach inst $changed {
+proc destroy_wires {nets} {
+    set destroyed 0
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
+
+proc add_nets {nets inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
+        dict set nets [$net getName] $net
+    }
+    return $nets
+}
+
+set touched {}
+foreach inst $changed {
+    set touched [add_nets $touched $inst]
+}
+puts "eco: [destroy_wires $touched] nets routed again"
+
+# The router computes access points only for the pins of unrouted nets.
+# Once it rips up an untouched net next to a new or resized cell, whose
+# pin it has no access point for, it stops with DRT-1231 (run4). The
+# nets of the neighbours are therefore routed again too, within a
+# window that grows if the router still stops.
+set bin_size [dbu 5.0]
+set bins {}
+foreach inst [[block] getInsts] {
+    if {![is_standard_cell $inst]} continue
+    set box [$inst getBBox]
+    dict lappend bins [expr {[$box xMin] / $bin_size}],[expr {[$box yMin] / $bin_size}] $inst
+}
+
+proc neighbour_nets {changed reach_x reach_y} {
+    global bins bin_size
+    set nets {}
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $reach_x}]
+        set x1 [expr {[$box xMax] + $reach_x}]
+        set y0 [expr {[$box yMin] - $reach_y}]
+        set y1 [expr {[$box yMax] + $reach_y}]
+        for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
+            for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
+                if {![dict exists $bins $bx,$by]} continue
+                foreach other [dict get $bins $bx,$by] {
+                    set near [$other getBBox]
+                    if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+                    set nets [add_nets $nets $other]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+set reaches {{1.5 0.3} {5.0 1.0} {15.0 3.0}}
+set attempt 0
+foreach reach $reaches {
+    incr attempt
+    lassign $reach reach_x reach_y
+    set neighbours [neighbour_nets $changed [dbu $reach_x] [dbu $reach_y]]
+    puts "eco: attempt $attempt, [destroy_wires $neighbours] neighbour nets within $reach_x um and $reach_y um routed again"
+    if {$attempt == 1} {
+        global_route -end_incremental
+    }
+    set failed [catch {
+        detailed_route \
+            -droute_end_iter $drt_end_iteration \
+            -output_drc [file join $build_dir eco_drc.rpt] \
+            -verbose 1
+    } message]
+    if {!$failed} break
+    puts "eco: detailed routing stopped: $message"
+    if {![string match *DRT-1231* $message] || $attempt == [llength $reaches]} {
+        error "eco: detailed routing failed: $message"
     }
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
-
-detailed_route \
-    -droute_end_iter $drt_end_iteration \
-    -output_drc [file join $build_dir eco_drc.rpt] \
-    -verbose 1
 
 if {![design_is_routed]} {
     error "eco: some nets are not routed"

@@ -53,5 +53,9 @@ set antenna_iterations  5
 # ------------------------------------------------------------------
 
 # Decap cells placed after routing can break spacing to the wires, so
-# the gaps get plain fillers only
-set filler_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# the gaps get plain fillers only, in every Vt that the rows hold (the
+# placer fills next to an SLVT cell only with an SLVT filler)
+set filler_cells        {}
+foreach vt $vt_list {
+    lappend filler_cells FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt]
+}
