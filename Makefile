@@ -99,7 +99,7 @@ gds: final
 # Flow checks
 # ------------------------------------------------------------------
 
-CHECK_ODB    ?= $(FLOW_DIR)/placed.odb
+CHECK_ODB    ?= $(FLOW_DIR)/legal.odb
 
 .PHONY: flow-ci check-floorplan check-floorplan-negative regfile-slack signoff-early record-run bumps views signoff
 

@@ -12,7 +12,7 @@ results=$work_dir/results/asap7/texel_eta/base
 
 # KLayout finds the LEF files from the DEF's folder, so the DEF is
 # streamed from the ORFS results folder where the technology file expects it
-mkdir -p "$results"
+mkdir -p "$results" "$work_dir/logs/asap7/texel_eta/base"
 cp "$flow_dir/final.def" "$results/6_final.def"
 rm -f "$results/6_1_merged.gds" "$results/6_final.gds"
 
