@@ -165,6 +165,16 @@ congestion-map:
 	    { echo "congestion-map: the grid export failed, see $(FLOW_DIR)/logs/congestion_grid.log"; exit 1; }
 	$(PYTHON) scripts/congestion_map.py $(CONGESTION_GUIDE) $(CONGESTION_GRID) flow/route_settings.tcl runs/congestion_grt.png
 
+# Picture of the final GDS (M2 to M7), drawn by KLayout's Python module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LAYOUT_PICTURE ?= runs/layout_final.png
+
+.PHONY: layout-picture
+
+layout-picture:
+	@test -f $(FLOW_DIR)/final.gds || { echo "layout-picture: no $(FLOW_DIR)/final.gds"; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/gds_picture.py $(FLOW_DIR)/final.gds $(LAYOUT_PICTURE)
+
 # make record-run RUN=name appends the figures of FLOW_DIR to runs/runs.csv
 record-run:
 	$(PYTHON) scripts/flow_record.py $(FLOW_DIR) $(RUN) >> runs/runs.csv

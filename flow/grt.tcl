@@ -62,12 +62,13 @@ puts "dead drivers: $dead removed"
 # Clock trunk rule
 # ------------------------------------------------------------------
 
-# Nets between clock buffers get double spacing on M4 to M7 and double
-# width on M6 and M7. Leaf nets to the flops keep the default rule, so
-# that pin access stays easy. Double width on M4 and M5 left the router
-# jogs that broke the rectangle-only rule of M5, and a wide M5 stub at
-# the ring_clk port broke spacing to the next port (run4).
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M4:M7 *2}
+# Nets between clock buffers get double spacing on M4 to M7, and keep
+# the default width. The kit's rules forbid widths of an even multiple
+# of the minimum on M4 to M7 (M4.W.3 to M7.W.3), and a doubled M5 left
+# jogs that M5 may not have (run4: 112 M4.W.3, 7 M5.W.3, 2 M5.AUX.3).
+# Leaf nets to the flops keep the default rule, so that pin access stays
+# easy.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set trunks 0
 foreach net [[block] getNets] {
     if {[$net getSigType] ne "CLOCK" && ![regexp {^(clk|ring_clk)$|^clknet_} [$net getName]]} continue
