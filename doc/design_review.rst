@@ -130,17 +130,22 @@ The findings of the first review are listed below.
      - floorplan check of macro orientations; clock slew at the macro pins
        after the clock tree.
      - orientations held by ``make check-floorplan`` in CI; after the
-       tree of run4 the macros hang on leaves 1.6 to 20.5 um away and the
-       worst clock-pin slew is 80.9 ps at SS; the limit is at typical and
-       is judged by signoff on the final layout, not yet run: open
+       tree of run4 the macros hang on leaves 1.6 to 20.5 um away. The
+       full signoff run on run4's routed database (``runs/run4_signoff.rst``)
+       measured 61.6 ps of clock-pin slew at TT on two flop pins of
+       ``capture`` against the 60 ps limit, none at a macro pin: open,
+       the next run builds smaller leaf clusters
    * - 11
      - Static IR exceeds 3% at 60 mW, and M6 never meets M8.
      - medium
      - Grid sized for 60 mW with M7 straps; IR sources at bump pads.
      - signoff ``ir`` on the routed database.
      - IR sources are 20 um bump pads on a 50 um pitch
-       (``signoff/texel_eta.bumps.toml``); signoff ``ir`` has not run on
-       a final database yet: open
+       (``signoff/texel_eta.bumps.toml``). signoff ``ir`` on run4's routed
+       database at 56.8 mW: 1.46% on VDD and 2.999% (20.99 mV) on VSS,
+       worst at the north-west capture macro: passes, with no margin on
+       VSS, which has 8 bumps against 15 for VDD (estimate, macro power
+       from typical-only views)
 
 3 Second review
 ===============

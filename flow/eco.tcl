@@ -172,6 +172,11 @@ proc neighbour_nets {changed reach_x reach_y} {
     return $nets
 }
 
+# Global routing ends first: it takes a destroyed wire for a changed
+# net, and routed every neighbour net again in run4 (over an hour). The
+# neighbours keep their guides from the first global route.
+global_route -end_incremental
+
 set reaches {{1.5 0.3} {5.0 1.0} {15.0 3.0}}
 set attempt 0
 foreach reach $reaches {
@@ -179,9 +184,6 @@ foreach reach $reaches {
     lassign $reach reach_x reach_y
     set neighbours [neighbour_nets $changed [dbu $reach_x] [dbu $reach_y]]
     puts "eco: attempt $attempt, [destroy_wires $neighbours] neighbour nets within $reach_x um and $reach_y um routed again"
-    if {$attempt == 1} {
-        global_route -end_incremental
-    }
     set failed [catch {
         detailed_route \
             -droute_end_iter $drt_end_iteration \

@@ -136,3 +136,83 @@ full sign-off run did not follow. The stage extracts parasitics before
 it repairs, and extraction drops the router's patches; the next attempt
 should repair on a SPEF read into a fresh load of ``route.odb`` and
 destroy only the wires of the nets whose pins moved.
+
+8 Sign-off timing of the routed database
+========================================
+
+``signoff run --only timing`` on ``route.odb`` (scratch configuration
+outside the repository, 960 s) extracted with the same kit rules and via
+resistances and gave exactly the flow's figures: setup -73.4 ps at SS on
+``u_adapt_sequencer/entry_a[2][4]`` to
+``gen_lane[2].u_lane/operand_a[28]`` (49 endpoints, TNS -1.105 ns), and
+hold -8.3 ps at SS, -5.5 ps at TT and -6.9 ps at FF from ``scan_in[5]``.
+It also found what the flow's reports did not look at::
+
+    fail slew/func/SS: 1733 pins over; worst u_lane_regfile/_22477_/A1 0.9053 ns (at most 0.32)
+    fail capacitance/func/SS: 9 pins over; worst u_lane_regfile/_17450_/Y 56.01 fF (at most 46.08)
+    fail slew/func/TT: 61.617 ps (at most 60), u_capture/reference_slot[10]$_SDFFE_PP0P_/CLK; 2 of 11141 pins over
+
+Every slew miss lies in ``lane_regfile``. The worst is an INVx1 that
+inverts one stored bit and drives six read multiplexers spread over
+50 um of the region. Exceptions, constrained paths, the SDC and the
+corners passed.
+
+9 Global-route against extracted capacitance
+============================================
+
+The cause was measured by global routing ``grt.odb`` again in a scratch
+session and comparing each net's wire capacitance with the extracted
+``route.spef`` at SS. The table below gives the ratio extracted over
+estimated.
+
+=============================  ========  ==========  ========  ========
+Nets                           Count     Sum ratio   Median    90th pct
+=============================  ========  ==========  ========  ========
+All                            115,704   0.93        0.61      1.02
+Outside the register file      100,384   0.81        0.60      0.95
+Register file                  15,320    1.21        0.81      1.31
+Register file, over 10 fF      1,406     1.23        1.24      1.57
+=============================  ========  ==========  ========  ========
+
+Outside the register-file region the estimate is pessimistic, inside it
+the routed nets carry a quarter to a half more than estimated, and one
+net 2.7 times as much. Repair at global route therefore left slew and
+setup misses there that only extraction showed. The next run repairs at
+global route with 30% slew and capacitance margin and 25 ps setup
+margin, the ECO stage repairs slew and capacitance on the extracted
+parasitics as well, and leaf clusters shrink to 12 sinks within 25 um
+for the clock-pin slew.
+
+10 ECO stage, second attempt
+============================
+
+The ECO stage now extracts in a child session (``flow/extract.tcl``),
+reads that SPEF into a fresh load of ``route.odb``, and repairs slew and
+capacitance (20% margin) before setup and hold. On run4 it found 1,742
+slew and capacitance misses, changed 866 cells and routed 1,617 nets
+again. The router took over the existing wiring this time (39,555
+markers after its first pass, 12,714 after the second), and then
+stopped::
+
+    [ERROR DRT-1231] Pin u_adapt_sequencer/store_data\[19\]$_DFF_P_/D does not have access point
+
+The flop was not changed. The router computes access points only for
+the pins of nets that it has to route, so a neighbour of a resized cell
+whose net is ripped up in a later pass has none. The stage took 4708 s
+and wrote no database. It now also routes again the nets of every cell
+within 1.5 um of a changed cell, and on DRT-1231 it widens that window
+to 5 um and then 15 um and routes once more.
+
+Fill in the final stage stopped with ``DPL-0050`` (no fillers found for
+SLVT): the filler list held only LVT fillers. It now holds FILLER and
+FILLERxp5 of every Vt in use.
+
+11 ECO stage, third attempt
+===========================
+
+The third attempt freed the neighbour nets' wires before it ended the
+incremental global route. The global router took every such net as
+changed and was still in its maze passes after more than an hour,
+against about 15 minutes in the second attempt, so the run was stopped.
+The stage now ends global routing first and frees the neighbours' wires
+afterwards, so that they keep their guides from the first global route.

@@ -5,3 +5,4 @@ run3_lvt_region_adopt,placed,-33.3,-221.2,215.8,-3.8,0.0992,n/a,108323,6684,1385
 run4_cts,cts,10.1,0.0,192.6,10.1,n/a,n/a,114422,12727,14412.9,39637.7,0.5585,0.0041
 run4_grt,grt,-2.6,-3.9,190.1,8.2,0,n/a,114989,13302,14494.3,39637.7,0.5606,0.0150
 run4_route_extracted,route,-73.4,-1104.8,196.0,-9.6,0,10,114989,13302,14494.3,39637.7,0.5606,0.0150
+run4_final_no_eco,final,-73.4,-1105.0,192.9,-6.9,0,16,114989,13302,14494.3,39637.7,0.5641,0.0150

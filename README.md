@@ -9,11 +9,14 @@ and feedback, and a fixed-schedule adaptation engine steps the two delay
 estimates and sixteen segment gains and rewrites the shadow table. It is one
 flat ASAP7 block with seven SRAM macros, clocked at 941 ps (1.0625 GHz).
 
-![Placed texel_eta, flow run run2: standard cells in blue, SRAM macros in grey](runs/placed_run2.png)
+![Routed texel_eta, flow run run4: M2 to M7 of the final GDS](runs/layout_run4.png)
 
-The picture is the legal placement of flow run `run2`, drawn by
-`scripts/layout_picture.py`. The congestion map of the global route of
-run4 is in [runs/congestion_grt.png](runs/congestion_grt.png).
+The picture shows M2 to M7 of run4's routed GDS, drawn by
+`scripts/gds_picture.py` (`make layout-picture`); the register-file
+region is the dense block right of centre. The placement of flow run
+`run2` is in [runs/placed_run2.png](runs/placed_run2.png), and the
+congestion map of run4's global route in
+[runs/congestion_grt.png](runs/congestion_grt.png).
 
 The specification is in [doc/specification.rst](doc/specification.rst),
 the ports and registers in [doc/interface.rst](doc/interface.rst), the
@@ -23,73 +26,72 @@ and the review findings in [doc/design_review.rst](doc/design_review.rst).
 ## Targets and results
 
 The table gives each target against the last measured figure and the run
-it comes from. The block is not signed off: no full `signoff run` has
-completed on a routed database yet. Timing through the macros rests on
-their typical-only views and is an estimate.
+it comes from. The block is not signed off. The last full `signoff run`
+(51 minutes, runs/run4_signoff.rst) ran every check on run4's routed
+database, taken to GDS without its ECO stage, and failed on rtl, routing,
+drc, slack, clocks and electrical, each listed in signoff/pending. Timing
+through the macros and the macro power rest on their typical-only views
+and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS after the clock tree | 0 | +10.1 ps | run4, `cts` stage, placement parasitics |
-| Setup at SS on global-route parasitics | 0 | -2.6 ps (TNS -3.9 ps) | run4, `grt` stage |
-| Setup at FF | 0 | +190.1 ps | run4, `grt` stage |
-| Hold at FF | 0 | +8.2 ps | run4, `grt` stage |
+| Setup at SS | 0 | -73.4 ps (49 endpoints, TNS -1.105 ns) | signoff, run4 routed, no ECO |
+| Setup at FF | 0 | +192.9 ps | signoff, run4 routed, no ECO |
+| Hold | 0 | -8.3 ps SS, -5.5 ps TT, -6.9 ps FF | signoff, run4 routed, no ECO |
+| Slew and capacitance | Liberty (320 ps, 46 fF) | 1,733 pins over at SS, 9 over | signoff electrical, run4 |
+| Clock-pin slew at TT | 60 ps | 61.6 ps on 2 pins | signoff clocks, run4 |
+| Port-register skew | 30 ps | 22.7 ps | signoff clocks, run4 |
+| Static IR drop | 3% a rail | VDD 1.46%, VSS 2.999% (estimate) | signoff ir, run4 |
+| Power | about 60 mW (grid sizing) | 56.8 mW (estimate) | signoff power, run4 |
+| DRC | no class beyond a stock block's | 121 markers in 3 rules on clock trunks | signoff drc, run4 |
+| Routing | clean | 16 markers (15 Rect Only, 1 spacing) | signoff routing, run4 |
+| LVS | clean | pass | signoff lvs, run4 |
 | Global-route overflow | 0 | 0 | run4, `grt` stage |
-| Setup at SS, routed and extracted, before the ECO | 0 | -73.4 ps (TNS -1.10 ns) | run4, `eco` stage |
-| Hold, routed and extracted, before the ECO | 0 | -13.3 ps SS, -9.6 ps FF | run4, `eco` stage |
-| Detailed-route markers | 0 | 10 (9 Rect Only on M5 clock trunks, 1 pin spacing) | run4, `route` stage |
 | Envelope latency | at most 30 cycles | 23 cycles | signoff bench, run workload |
 | Envelope throughput | 983.04 MSps | 983.23 MSps | signoff bench, run workload |
 | Iteration cycles times LANES | at most 32,768 | 8,543 x 3 = 25,629 | signoff bench, run workload |
 | LANES | 3 to 6 | 3 | runs/lanes.rst |
-| Cells | about 50,000 (estimate) | 114,989 after repair | run4, `grt` stage |
-| Synthesized cells | at most 150,000 (signoff size) | 107,173 | signoff size |
+| Cells | about 50,000 (estimate) | 114,989 placed | run4, signoff placement |
+| Synthesized cells | at most 150,000 (signoff size) | 107,173 (run4); 108,747 with the array mapping | signoff size; `make synth` |
 | Starting utilization | 52% | 51.8% | scripts/utilization.tcl |
 | SLVT share | at most 32% | 1.5% | run4, `grt` stage |
-| Register file to lanes, setup slack | positive at SS and FF | +28.8 ps SS, +358.2 ps FF | scripts/regfile_lane_slack.tcl on run4 `grt`, global-route parasitics |
-| Clock skew, clk | project limit 60 ps at SS | 66.0 ps SS, 38.6 ps FF | scripts/clock_tree_report.tcl on run4 `grt` |
-| Worst clock-pin slew | 60 ps at TT (judged by signoff) | 86.4 ps SS, 57.1 ps FF | scripts/clock_tree_report.tcl on run4 `grt` |
-| Scan chains | every flop, shift without error | 9 chains pass, broken copy fails | scripts/scan_shift.py on run4 `grt` |
+| Register file to lanes, setup slack | positive at SS and FF | -53.7 ps SS, +349.0 ps FF | scripts/regfile_lane_slack.tcl, run4 final, no ECO |
+| Clock skew over registers, clk | project limit 60 ps | 58.9 ps SS, 39.3 ps FF | scripts/clock_tree_report.tcl, run4 final |
+| Utilization after routing | region density at most 0.75 | 56.4% core, region 0.604 | scripts/utilization.tcl, run4 final |
+| Scan chains | every flop, shift without error | 9 chains pass on the routed netlist | scripts/scan_shift.py, run4 final |
 | Coverage | 90% of lines and branches | 99.35% lines, 98.87% branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants |
-| Static IR drop | 3% a rail | not measured | no final database |
-| DRC, LVS, routing | clean | not measured | no final database |
-
-`signoff run --only lock,design,bench,coverage,mutants,size` passes on
-this checkout. `--only structure,equiv,crossings,gatesim` passes on the
-netlist of the run4 global-route database; `rtl` fails there (see Status).
 
 ## Status
 
 Closed: the specification and interface document, the bit-exact model
 with its tests, the full RTL at LANES = 3 with all seven macros, the
-top-level bench (eleven runs, 8.9 s), coverage and mutants in CI, the
-four-state X check, the constraints by mode, synthesis and the scripted
-flow through placement, clock trees, global routing with repair at SS
-and FF, the scan shift simulation, the congestion map, and the own
-checks of the clock tree, utilization and exit criterion 2. The RTL is
-frozen (runs/rtl_freeze.rst): from here on an RTL change needs a reason
-from a report, a review finding or a failing test, named in its commit.
+top-level bench (eleven runs), coverage and mutants in CI, the four-state
+X check, the constraints by mode, and the scripted flow from synthesis
+through placement, clock trees, global and detailed routing, fill and GDS.
+The RTL is frozen (runs/rtl_freeze.rst): from here on an RTL change needs
+a reason from a report, a review finding or a failing test, named in its
+commit.
 
 Open, and not signed off:
 
-- run4 is routed with 10 markers left (signoff/pending). The ECO stage
-  resized or added 135 cells against -73.4 ps of extracted setup slack at
-  SS, but its detailed routing failed (3.9 million violations in its first
-  pass, then signal 11; runs/run4_tree_route.rst), so fill, GDS, the
-  hand-off views and the full `signoff run` did not follow. Signed-off
-  slack, clock slew at typical, IR drop, DRC and LVS are unmeasured, and
-  `make signoff` has not yet run from a clean checkout.
-- The clock trunks' double width on M5 leaves Rect Only markers, and the
-  `ring_clk` and `ring_rst_n` pins sit one track apart on the south edge.
-  Both need a change before routing (trunk rule on M6 and M7 only, wider
-  pin spacing).
-- signoff `rtl`: all 34 outputs and 781 macro inputs are proved equal to
-  the RTL, but 959 of 11,245 registers are unmatched or unproved, because
-  synthesis merged equal registers across the lanes and renamed the
-  square-root arrays (signoff/pending).
-- clk skew between registers is 66.0 ps at SS on global-route
-  parasitics, over the project's own 60 ps limit, and gated branches arrive up to 170 ps before ungated
-  ones; hold repair added 5,139 buffers.
+- run4's ECO stage has not completed. Its first form restarted the router
+  from broken wiring, its second stopped on DRT-1231, and its third
+  rerouted every neighbour net in global routing; the stage now ends global
+  routing before it frees the neighbours' wires (runs/run4_tree_route.rst).
+- run6, which carries every fix below, was started as `make signoff` from
+  a clean checkout and had reached global routing at the last commit. Its
+  results, the hand-off views and runs/signoff.csv follow from it.
+- Fixed in the flow but not yet measured on a routed run: the clock trunk
+  rule (double spacing, default width) against the routing and DRC
+  markers; margins at global route and the ECO's slew repair against the
+  register-file slew and setup misses; smaller leaf clusters against the
+  clock-pin slew; register names kept through synthesis for `rtl`;
+  LVT and SLVT fillers.
+- VSS meets the IR limit with no margin (20.99 mV of 21 mV), since its
+  bump array holds 8 pads against 15 for VDD.
+- Gated clock branches arrive up to 170 ps before ungated ones; hold
+  repair added 5,139 buffers.
 - The design is about twice the planned cell count (runs/lanes.rst).
 - Three multitone convergence tests of the model are expected failures.
 - Mutant survivors 17, 104 and 105, and eight uncovered branches, are
