@@ -121,18 +121,18 @@ proc destroy_wires {nets} {
     return $destroyed
 }
 
-proc add_nets {nets inst} {
+proc add_nets {nets_name inst} {
+    upvar 1 $nets_name nets
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
         dict set nets [$net getName] $net
     }
-    return $nets
 }
 
 set touched {}
 foreach inst $changed {
-    set touched [add_nets $touched $inst]
+    add_nets touched $inst
 }
 puts "eco: [destroy_wires $touched] nets routed again"
 
@@ -164,7 +164,7 @@ proc neighbour_nets {changed reach_x reach_y} {
                 foreach other [dict get $bins $bx,$by] {
                     set near [$other getBBox]
                     if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
-                    set nets [add_nets $nets $other]
+                    add_nets nets $other
                 }
             }
         }
