@@ -79,9 +79,11 @@ Open, and not signed off:
   from broken wiring, its second stopped on DRT-1231, and its third
   rerouted every neighbour net in global routing; the stage now ends global
   routing before it frees the neighbours' wires (runs/run4_tree_route.rst).
-- run6, which carries every fix below, was started as `make signoff` from
-  a clean checkout and had reached global routing at the last commit. Its
-  results, the hand-off views and runs/signoff.csv follow from it.
+- run6, which carries every fix below, runs `make signoff` from a clean
+  checkout (runs/run6_clean.rst). Through global routing it reached
+  +13.3 ps setup at SS and +8.1 ps hold at FF with no overflow; detailed
+  routing was running at the last commit. Its sign-off verdict, the
+  hand-off views and runs/signoff.csv follow from it.
 - Fixed in the flow but not yet measured on a routed run: the clock trunk
   rule (double spacing, default width) against the routing and DRC
   markers; margins at global route and the ECO's slew repair against the
@@ -121,7 +123,7 @@ tests, `signoff run --only lock,design,bench`, `--only mutants` and
 `--only coverage`, the four-state X check and its negative run, the flow
 through global placement and legalization, the floorplan and scan check
 with its negative run, and `signoff run --early` on the legal database.
-It took 28 minutes from a clean clone with an empty HOME.
+It took 35 minutes from a clean clone with an empty HOME (4 threads).
 
 `make signoff` builds the flow through routing, the ECO, fill, GDS and the
 hand-off views (`make views`: Liberty at SS, TT and FF, LEF, netlist,
