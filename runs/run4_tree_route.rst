@@ -216,3 +216,14 @@ changed and was still in its maze passes after more than an hour,
 against about 15 minutes in the second attempt, so the run was stopped.
 The stage now ends global routing first and frees the neighbours' wires
 afterwards, so that they keep their guides from the first global route.
+
+12 ECO stage, fourth attempt
+============================
+
+The fourth attempt, with global routing ended before the neighbours'
+wires are freed, reached detailed routing after about 45 minutes of
+extraction, repair and incremental global routing. A probe on
+``route.odb`` found 37,826 nets on the cells within 1.5 um of 921
+sampled cells, so the router takes about a third of the design again.
+Its routing passes were still running when this record was written, so
+no ECO result is recorded yet.
