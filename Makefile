@@ -82,8 +82,9 @@ $(1): $(2)
 endef
 
 $(eval $(call routed_stage,route,grt,grt.odb))
-# The ECO stage extracts in child sessions of flow/extract.tcl
-$(eval $(call routed_stage,eco,route,route.odb,flow/extract.tcl))
+# The ECO stage extracts and routes in child sessions of flow/extract.tcl
+# and flow/eco_route.tcl
+$(eval $(call routed_stage,eco,route,route.odb,flow/extract.tcl flow/eco_route.tcl flow/timing_report.tcl))
 $(eval $(call routed_stage,final,eco,eco.odb))
 
 # Repair after the tree may use SLVT, so the stream-out reads both layouts

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] route_common.tcl]
+source [file join [file dirname [info script]] timing_report.tcl]
 set flow_scripts [file dirname [file normalize [info script]]]
 
 # Slew and capacitance margin, in percent, of the repair on the routed
@@ -23,7 +24,7 @@ set_routing_layers -clock  $min_clock_layer-$max_routing_layer
 # Extraction runs in a child session (flow/extract.tcl): OpenRCX rewrites
 # the wires it reads, and the router would then start again from broken
 # connections. The kit has one rule set, read for both corners.
-proc extract_stage {name} {
+proc extract_stage_only {name} {
     global build_dir flow_scripts
     set spef [file join $build_dir $name.spef]
     set log  [file join $build_dir logs ${name}_extract.log]
@@ -32,21 +33,18 @@ proc extract_stage {name} {
     puts "eco: extracting $name in a child session, log in $log"
     if {[catch {exec [info nameofexecutable] -no_splash -exit -threads [ord::thread_count] \
                      [file join $flow_scripts extract.tcl] >& $log} message]} {
-        error "eco: extraction of $name failed: $message"
+        error "eco: extraction of $name failed (log $log): $message"
     }
     if {![file exists $spef]} {
         error "eco: extraction of $name wrote no $spef"
     }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
+    return $spef
 }
 
-proc report_slack {label} {
+proc extract_stage {name} {
+    set spef [extract_stage_only $name]
     foreach corner {slow fast} {
-        puts [format "%s %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $label $corner \
-            [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-            [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+        read_spef -corner $corner $spef
     }
 }
 
@@ -57,25 +55,153 @@ foreach corner {slow fast} {
     report_checks -path_delay min -corner $corner -group_path_count 5 -format end
 }
 
-set setup_slack [sta::worst_slack -max]
-set hold_slack  [sta::worst_slack -min]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: $electrical slew and capacitance misses"
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+proc is_clean {} {
+    return [expr {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && [electrical_misses] == 0}]
+}
+
+puts "eco: [electrical_misses] slew and capacitance misses"
+if {[is_clean]} {
     puts "eco: no violation on the routed database, nothing changed"
     file copy -force [file join $build_dir route.odb] [file join $build_dir eco.odb]
     file copy -force [file join $build_dir route.spef] [file join $build_dir eco.spef]
     exit
 }
 
-# ------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------
-
 set before {}
 foreach inst [[block] getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
+
+# ------------------------------------------------------------------
+# Round 1: threshold-voltage swaps only
+# ------------------------------------------------------------------
+
+# An LVT cell and its SLVT twin differ only in the threshold-voltage
+# implant layer: size, pins and obstructions are the same, so a swap
+# keeps every wire. Detailed routing of the whole block takes about two
+# hours at this size (run4: 2 h 08 min, 32 GB), and the router reroutes
+# every net when it starts on a routed database (run4 ECO, fourth
+# attempt: its first pass ran at the pace of the first route), so this
+# round comes first and the second round runs only if it leaves misses.
+proc vt_twin {master_name to_vt} {
+    foreach vt {LVT RVT SLVT} {
+        set suffix _ASAP7_75t_[vt_tag $vt]
+        if {[string match *$suffix $master_name]} {
+            set twin [string range $master_name 0 end-[string length $suffix]]_ASAP7_75t_[vt_tag $to_vt]
+            return [[ord::get_db] findMaster $twin]
+        }
+    }
+    return NULL
+}
+
+# True if a cell changed master other than to its Vt twin
+proc needs_routing {inst before} {
+    set name [$inst getName]
+    if {![dict exists $before $name]} { return 1 }
+    set old [dict get $before $name]
+    set new [[$inst getMaster] getName]
+    if {$old eq $new} { return 0 }
+    regsub {_ASAP7_75t_(L|R|SL)$} $old {} old_base
+    regsub {_ASAP7_75t_(L|R|SL)$} $new {} new_base
+    return [expr {$old_base ne $new_base}]
+}
+
+# Setup: the data cells of each failing path go to SLVT, the worst paths
+# first, until no path fails or none has an LVT cell left.
+# (repair_timing -sequence vt_swap stopped with a segmentation fault on
+# run4's routed database with extracted parasitics.)
+proc swap_failing_paths {max_rounds} {
+    set swapped 0
+    for {set round 1} {$round <= $max_rounds && [sta::worst_slack -max] < 0} {incr round} {
+        set count 0
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
+                              -endpoint_path_count 1 -slack_max 0] {
+            set end_inst [[sta::sta_to_db_pin [$path_end pin]] getInst]
+            # Pins run from the endpoint back; the launch clock pin ends the data part
+            foreach pin [[$path_end path] pins] {
+                if {[get_property $pin is_register_clock]} break
+                set db_pin [sta::sta_to_db_pin $pin]
+                if {$db_pin eq "NULL"} continue
+                set inst [$db_pin getInst]
+                if {$inst eq $end_inst} continue
+                set twin [vt_twin [[$inst getMaster] getName] SLVT]
+                if {$twin ne "NULL" && $twin ne [$inst getMaster]} {
+                    $inst swapMaster $twin
+                    incr count
+                }
+            }
+        }
+        puts [format "eco: Vt round %d: %d cells to SLVT, setup %.1f ps" $round $count [sta::worst_slack -max]]
+        incr swapped $count
+        if {$count == 0} break
+    }
+    return $swapped
+}
+
+if {[sta::worst_slack -max] < 0} {
+    puts "eco: [swap_failing_paths 10] cells on failing paths swapped to SLVT"
+}
+
+# Drivers of pins over the slew or capacitance limit go to SLVT, whose
+# stronger drive sharpens the edge on the same wire
+proc electrical_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[string match "*(VIOLATED)" [string trim $line]]} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+set swapped 0
+foreach pin_name [electrical_violators] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [[sta::sta_to_db_pin $driver] getInst]
+        set twin [vt_twin [[$inst getMaster] getName] SLVT]
+        if {$twin ne "NULL" && $twin ne [$inst getMaster]} {
+            $inst swapMaster $twin
+            incr swapped
+        }
+    }
+}
+puts "eco: $swapped drivers of slew or capacitance misses swapped to SLVT"
+
+set vt_swaps 0
+foreach inst [[block] getInsts] {
+    if {[needs_routing $inst $before]} {
+        error "eco: [$inst getName] changed size in the Vt round"
+    }
+    if {[dict get $before [$inst getName]] ne [[$inst getMaster] getName]} { incr vt_swaps }
+}
+puts "eco: $vt_swaps cells swapped to another Vt, wiring unchanged"
+report_slack "after Vt swaps"
+puts "eco: [electrical_misses] slew and capacitance misses after Vt swaps"
+
+if {[is_clean]} {
+    require_supplies
+    require_legal_macros
+    save_stage eco
+    # The wires are those of route.odb; the final stage extracts again
+    file copy -force [file join $build_dir route.spef] [file join $build_dir eco.spef]
+    puts "eco: closed by Vt swaps alone"
+    exit
+}
+
+# ------------------------------------------------------------------
+# Round 2: buffering and sizing, then routing again
+# ------------------------------------------------------------------
 
 global_route -start_incremental
 # Routed wires in the dense register-file region carry about twice the
@@ -94,8 +220,7 @@ if {[sta::worst_slack -min] < 0} {
 # Only new and resized cells may move
 set changed {}
 foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {![needs_routing $inst $before]} {
         if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
     } elseif {[is_standard_cell $inst]} {
         lappend changed $inst
@@ -136,11 +261,13 @@ foreach inst $changed {
 }
 puts "eco: [destroy_wires $touched] nets routed again"
 
-# The router computes access points only for the pins of unrouted nets.
-# Once it rips up an untouched net next to a new or resized cell, whose
-# pin it has no access point for, it stops with DRT-1231 (run4). The
-# nets of the neighbours are therefore routed again too, within a
-# window that grows if the router still stops.
+# The router's pin access depends on a cell's neighbours in its row.
+# Next to a new or resized cell, a routed pin of an untouched cell can
+# lose its access point, and the router stops with DRT-1231 once it rips
+# that net up (run4). The nets of the cells that abut a changed cell in
+# its row are therefore routed again as well; any further pin that the
+# router names is freed with its row neighbours and the routing is run
+# again.
 set bin_size [dbu 5.0]
 set bins {}
 foreach inst [[block] getInsts] {
@@ -149,21 +276,23 @@ foreach inst [[block] getInsts] {
     dict lappend bins [expr {[$box xMin] / $bin_size}],[expr {[$box yMin] / $bin_size}] $inst
 }
 
-proc neighbour_nets {changed reach_x reach_y} {
+# Nets of the cells in the same row as each of insts within reach_x
+proc row_neighbour_nets {insts reach_x} {
     global bins bin_size
     set nets {}
-    foreach inst $changed {
+    foreach inst $insts {
         set box [$inst getBBox]
         set x0 [expr {[$box xMin] - $reach_x}]
         set x1 [expr {[$box xMax] + $reach_x}]
-        set y0 [expr {[$box yMin] - $reach_y}]
-        set y1 [expr {[$box yMax] + $reach_y}]
+        set y0 [$box yMin]
+        set y1 [$box yMax]
         for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
             for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
                 if {![dict exists $bins $bx,$by]} continue
                 foreach other [dict get $bins $bx,$by] {
                     set near [$other getBBox]
-                    if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+                    if {[$near xMax] < $x0 || [$near xMin] > $x1} continue
+                    if {[$near yMax] <= $y0 || [$near yMin] >= $y1} continue
                     add_nets nets $other
                 }
             }
@@ -177,42 +306,63 @@ proc neighbour_nets {changed reach_x reach_y} {
 # neighbours keep their guides from the first global route.
 global_route -end_incremental
 
-set reaches {{1.5 0.3} {5.0 1.0} {15.0 3.0}}
-set attempt 0
-foreach reach $reaches {
-    incr attempt
-    lassign $reach reach_x reach_y
-    set neighbours [neighbour_nets $changed [dbu $reach_x] [dbu $reach_y]]
-    puts "eco: attempt $attempt, [destroy_wires $neighbours] neighbour nets within $reach_x um and $reach_y um routed again"
-    set failed [catch {
-        detailed_route \
-            -droute_end_iter $drt_end_iteration \
-            -output_drc [file join $build_dir eco_drc.rpt] \
-            -verbose 1
-    } message]
-    if {!$failed} break
-    puts "eco: detailed routing stopped: $message"
-    if {![string match *DRT-1231* $message] || $attempt == [llength $reaches]} {
-        error "eco: detailed routing failed: $message"
+set neighbours [row_neighbour_nets $changed [dbu 0.1]]
+puts "eco: [destroy_wires $neighbours] nets of abutting cells routed again"
+
+# Detailed routing runs in child sessions of flow/eco_route.tcl, one an
+# attempt, since the router cannot be started again in a session where
+# it stopped with an error
+proc find_pin_inst {pin} {
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [[block] findInst $inst_name]
+    if {$inst ne "NULL"} { return $inst }
+    set plain [string map {\\/ / \\\[ \[ \\\] \]} $inst_name]
+    foreach inst [[block] getInsts] {
+        if {[plain_name $inst] eq $plain} { return $inst }
     }
+    error "eco: the router named pin $pin, whose cell is not in the database"
 }
 
-if {![design_is_routed]} {
-    error "eco: some nets are not routed"
+set placed_stage eco_placed
+set placed_db [file join $build_dir $placed_stage.odb]
+set max_attempts 6
+for {set attempt 1} {1} {incr attempt} {
+    write_db $placed_db
+    set log [file join $build_dir logs eco_route_$attempt.log]
+    puts "eco: detailed routing, attempt $attempt, log in $log"
+    set ::env(ECO_ROUTE_STAGE) $placed_stage
+    set start [clock seconds]
+    set failed [catch {exec [info nameofexecutable] -no_splash -exit -threads [ord::thread_count] \
+                           [file join $flow_scripts eco_route.tcl] >& $log} message]
+    puts "eco: attempt $attempt took [expr {[clock seconds] - $start}] s"
+    if {!$failed} break
+    set text [read [set channel [open $log]]]
+    close $channel
+    set pins {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        lappend pins $pin
+    }
+    if {[llength $pins] == 0 || $attempt == $max_attempts} {
+        error "eco: detailed routing failed in attempt $attempt (log $log): $message"
+    }
+    set insts {}
+    foreach pin [lsort -unique $pins] {
+        puts "eco: pin $pin has no access point"
+        lappend insts [find_pin_inst $pin]
+    }
+    set freed [row_neighbour_nets $insts [dbu 2.0]]
+    puts "eco: [destroy_wires $freed] nets around those pins routed again"
 }
+file delete $placed_db
 
 # ------------------------------------------------------------------
-# Checks and reports
+# Checks and reports, in a session of the routed ECO database
 # ------------------------------------------------------------------
 
-require_supplies
-require_legal_macros
-check_placement -verbose
-save_stage eco
-
-extract_stage eco
-report_slack "after ECO"
-foreach corner {slow fast} {
-    report_checks -path_delay max -corner $corner -group_path_count 5 -format end
-    report_checks -path_delay min -corner $corner -group_path_count 5 -format end
+set ::env(EXTRACT_REPORT) 1
+extract_stage_only eco
+set channel [open [file join $build_dir logs eco_extract.log]]
+foreach line [split [read $channel] \n] {
+    if {[string match "after ECO*" $line]} { puts $line }
 }
+close $channel
