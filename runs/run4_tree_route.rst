@@ -227,3 +227,44 @@ extraction, repair and incremental global routing. A probe on
 sampled cells, so the router takes about a third of the design again.
 Its routing passes were still running when this record was written, so
 no ECO result is recorded yet.
+
+13 ECO stage, fifth attempt: the cost of routing again
+======================================================
+
+The fourth attempt was stopped by the end of its session. The fifth ran
+detailed routing in a child session (``flow/eco_route.tcl``) on the
+repaired database, with 1,070 nets of 866 changed cells and the 1,738
+nets of the cells that abut them in their rows freed. Extraction, repair
+and the incremental global route took 31 minutes. The router's first
+pass then ran at the pace of the first detailed route of run4 (20% done
+after 3:00 against 3:14, 30% after 4:00 against 4:11, 12,665 markers at
+30%), with 17.4 GB after 16 minutes: starting on a routed database, it
+rips up and routes every net again. An ECO that routes therefore costs
+about what detailed routing costs (run4: 2 h 08 min, 57 passes, 32 GB
+peak). The attempt was stopped to keep memory for run6's routing.
+
+14 ECO stage: threshold-voltage round
+=====================================
+
+An LVT cell and its SLVT twin differ in the kit's LEF only in the
+threshold-voltage implant layer, so a swap keeps every wire. A trial of
+the stage's first round on run4's ``route.odb`` with its extracted SPEF
+(script in a scratch session, same procedures as ``flow/eco.tcl``):
+
+=====================================  ===============  ===============
+Figure                                 before           after
+=====================================  ===============  ===============
+Setup WNS at SS                        -73.4 ps         +0.6 ps
+Setup TNS at SS                        -1,104.8 ps      0
+Hold WNS at SS / FF                    -13.3 / -9.6 ps  unchanged
+Slew and capacitance misses            1,742            955
+Cells swapped to SLVT                  0                698
+=====================================  ===============  ===============
+
+The setup swaps took eight passes over the failing paths (347 cells in
+the first, 9 in the last, 437 in all); 261 drivers of slew and
+capacitance misses went to SLVT in one pass. ``repair_timing -sequence
+vt_swap`` stopped with a segmentation fault on the same database, so the
+stage walks the paths itself. Hold and the remaining slew misses need
+buffers, which only the second round (repair, placement and routing
+again) can add.
