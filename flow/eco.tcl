@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] route_common.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
+source [file join [file dirname [info script]] vt_swap.tcl]
 set flow_scripts [file dirname [file normalize [info script]]]
 
 # Slew and capacitance margin, in percent, of the repair on the routed
@@ -71,121 +72,18 @@ if {[is_clean]} {
     exit
 }
 
-set before {}
-foreach inst [[block] getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [master_names]
 
 # ------------------------------------------------------------------
 # Round 1: threshold-voltage swaps only
 # ------------------------------------------------------------------
 
-# An LVT cell and its SLVT twin differ only in the threshold-voltage
-# implant layer: size, pins and obstructions are the same, so a swap
-# keeps every wire. Detailed routing of the whole block takes about two
-# hours at this size (run4: 2 h 08 min, 32 GB), and the router reroutes
+# Threshold-voltage swaps keep every wire (flow/vt_swap.tcl). Detailed
+# routing of the whole block takes about two hours at this size (run4: 2 h 08 min, 32 GB), and the router reroutes
 # every net when it starts on a routed database (run4 ECO, fourth
 # attempt: its first pass ran at the pace of the first route), so this
 # round comes first and the second round runs only if it leaves misses.
-proc vt_twin {master_name to_vt} {
-    foreach vt {LVT RVT SLVT} {
-        set suffix _ASAP7_75t_[vt_tag $vt]
-        if {[string match *$suffix $master_name]} {
-            set twin [string range $master_name 0 end-[string length $suffix]]_ASAP7_75t_[vt_tag $to_vt]
-            return [[ord::get_db] findMaster $twin]
-        }
-    }
-    return NULL
-}
-
-# True if a cell changed master other than to its Vt twin
-proc needs_routing {inst before} {
-    set name [$inst getName]
-    if {![dict exists $before $name]} { return 1 }
-    set old [dict get $before $name]
-    set new [[$inst getMaster] getName]
-    if {$old eq $new} { return 0 }
-    regsub {_ASAP7_75t_(L|R|SL)$} $old {} old_base
-    regsub {_ASAP7_75t_(L|R|SL)$} $new {} new_base
-    return [expr {$old_base ne $new_base}]
-}
-
-# Setup: the data cells of each failing path go to SLVT, the worst paths
-# first, until no path fails or none has an LVT cell left.
-# (repair_timing -sequence vt_swap stopped with a segmentation fault on
-# run4's routed database with extracted parasitics.)
-proc swap_failing_paths {max_rounds} {
-    set swapped 0
-    for {set round 1} {$round <= $max_rounds && [sta::worst_slack -max] < 0} {incr round} {
-        set count 0
-        foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
-                              -endpoint_path_count 1 -slack_max 0] {
-            set end_inst [[sta::sta_to_db_pin [$path_end pin]] getInst]
-            # Pins run from the endpoint back; the launch clock pin ends the data part
-            foreach pin [[$path_end path] pins] {
-                if {[get_property $pin is_register_clock]} break
-                set db_pin [sta::sta_to_db_pin $pin]
-                if {$db_pin eq "NULL"} continue
-                set inst [$db_pin getInst]
-                if {$inst eq $end_inst} continue
-                set twin [vt_twin [[$inst getMaster] getName] SLVT]
-                if {$twin ne "NULL" && $twin ne [$inst getMaster]} {
-                    $inst swapMaster $twin
-                    incr count
-                }
-            }
-        }
-        puts [format "eco: Vt round %d: %d cells to SLVT, setup %.1f ps" $round $count [sta::worst_slack -max]]
-        incr swapped $count
-        if {$count == 0} break
-    }
-    return $swapped
-}
-
-if {[sta::worst_slack -max] < 0} {
-    puts "eco: [swap_failing_paths 10] cells on failing paths swapped to SLVT"
-}
-
-# Drivers of pins over the slew or capacitance limit go to SLVT, whose
-# stronger drive sharpens the edge on the same wire
-proc electrical_violators {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
-    set text [sta::redirect_string_end]
-    set pins {}
-    foreach line [split $text \n] {
-        if {[string match "*(VIOLATED)" [string trim $line]]} {
-            lappend pins [lindex $line 0]
-        }
-    }
-    return [lsort -unique $pins]
-}
-
-set swapped 0
-foreach pin_name [electrical_violators] {
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        set inst [[sta::sta_to_db_pin $driver] getInst]
-        set twin [vt_twin [[$inst getMaster] getName] SLVT]
-        if {$twin ne "NULL" && $twin ne [$inst getMaster]} {
-            $inst swapMaster $twin
-            incr swapped
-        }
-    }
-}
-puts "eco: $swapped drivers of slew or capacitance misses swapped to SLVT"
-
-set vt_swaps 0
-foreach inst [[block] getInsts] {
-    if {[needs_routing $inst $before]} {
-        error "eco: [$inst getName] changed size in the Vt round"
-    }
-    if {[dict get $before [$inst getName]] ne [[$inst getMaster] getName]} { incr vt_swaps }
-}
-puts "eco: $vt_swaps cells swapped to another Vt, wiring unchanged"
+vt_round $before
 report_slack "after Vt swaps"
 puts "eco: [electrical_misses] slew and capacitance misses after Vt swaps"
 
@@ -356,13 +254,20 @@ for {set attempt 1} {1} {incr attempt} {
 file delete $placed_db
 
 # ------------------------------------------------------------------
-# Checks and reports, in a session of the routed ECO database
+# Extraction, a last Vt round and the reports, in child sessions
 # ------------------------------------------------------------------
 
-set ::env(EXTRACT_REPORT) 1
 extract_stage_only eco
-set channel [open [file join $build_dir logs eco_extract.log]]
+
+# A last round of Vt swaps on the extracted result, in a child session
+set log [file join $build_dir logs eco_vt.log]
+puts "eco: Vt swaps on the routed ECO in a child session, log in $log"
+if {[catch {exec [info nameofexecutable] -no_splash -exit -threads [ord::thread_count] \
+                 [file join $flow_scripts eco_vt.tcl] >& $log} message]} {
+    error "eco: the Vt round on the routed ECO failed (log $log): $message"
+}
+set channel [open $log]
 foreach line [split [read $channel] \n] {
-    if {[string match "after ECO*" $line]} { puts $line }
+    if {[regexp {^(routed ECO|after ECO|eco:)} $line]} { puts $line }
 }
 close $channel

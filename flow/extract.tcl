@@ -10,7 +10,6 @@
 # EXTRACT_SPEF.
 
 source [file join [file dirname [info script]] route_common.tcl]
-source [file join [file dirname [info script]] timing_report.tcl]
 
 foreach name {EXTRACT_STAGE EXTRACT_SPEF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -18,7 +17,6 @@ foreach name {EXTRACT_STAGE EXTRACT_SPEF} {
     }
 }
 
-set ::clock_tree_built 1
 load_route_stage $::env(EXTRACT_STAGE)
 if {![design_is_routed]} {
     error "extract: $::env(EXTRACT_STAGE) has unrouted nets"
@@ -30,17 +28,3 @@ extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef $::env(EXTRACT_SPEF)
 puts "extract: $::env(EXTRACT_STAGE) written to $::env(EXTRACT_SPEF)"
 
-# With EXTRACT_REPORT set, the stage's slack is reported from the
-# extraction at both corners
-if {[info exists ::env(EXTRACT_REPORT)] && $::env(EXTRACT_REPORT) ne ""} {
-    set_propagated_clock [all_clocks]
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(EXTRACT_SPEF)
-    }
-    report_slack "after ECO"
-    puts "extract: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
-    foreach corner {slow fast} {
-        report_checks -path_delay max -corner $corner -group_path_count 5 -format end
-        report_checks -path_delay min -corner $corner -group_path_count 5 -format end
-    }
-}

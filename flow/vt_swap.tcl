@@ -1,0 +1,127 @@
+# ------------------------------------------------------------------
+# vt_swap.tcl
+# Threshold-voltage swaps on a routed database
+# ------------------------------------------------------------------
+
+# An LVT cell and its SLVT twin differ in the kit's LEF only in the
+# threshold-voltage implant layer: size, pins and obstructions are the
+# same, so a swap keeps every wire. The ECO stage (flow/eco.tcl) swaps
+# before it decides to route again, and once more in a child session
+# (flow/eco_vt.tcl) on the routed and extracted ECO database.
+
+# The twin of a master in another Vt, or NULL
+proc vt_twin {master_name to_vt} {
+    foreach vt {LVT RVT SLVT} {
+        set suffix _ASAP7_75t_[vt_tag $vt]
+        if {[string match *$suffix $master_name]} {
+            set twin [string range $master_name 0 end-[string length $suffix]]_ASAP7_75t_[vt_tag $to_vt]
+            return [[ord::get_db] findMaster $twin]
+        }
+    }
+    return NULL
+}
+
+# True if a cell is new or changed master other than to its Vt twin;
+# before is a dict of instance name to master name
+proc needs_routing {inst before} {
+    set name [$inst getName]
+    if {![dict exists $before $name]} { return 1 }
+    set old [dict get $before $name]
+    set new [[$inst getMaster] getName]
+    if {$old eq $new} { return 0 }
+    regsub {_ASAP7_75t_(L|R|SL)$} $old {} old_base
+    regsub {_ASAP7_75t_(L|R|SL)$} $new {} new_base
+    return [expr {$old_base ne $new_base}]
+}
+
+proc master_names {} {
+    set names {}
+    foreach inst [[block] getInsts] {
+        dict set names [$inst getName] [[$inst getMaster] getName]
+    }
+    return $names
+}
+
+# Setup: the data cells of each failing path go to SLVT, the worst paths
+# first, until no path fails or none has an LVT cell left.
+# (repair_timing -sequence vt_swap stopped with a segmentation fault on
+# run4's routed database with extracted parasitics.)
+proc swap_failing_paths {max_rounds} {
+    set swapped 0
+    for {set round 1} {$round <= $max_rounds && [sta::worst_slack -max] < 0} {incr round} {
+        set count 0
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
+                              -endpoint_path_count 1 -slack_max 0] {
+            set end_inst [[sta::sta_to_db_pin [$path_end pin]] getInst]
+            # Pins run from the endpoint back; the launch clock pin ends the data part
+            foreach pin [[$path_end path] pins] {
+                if {[get_property $pin is_register_clock]} break
+                set db_pin [sta::sta_to_db_pin $pin]
+                if {$db_pin eq "NULL"} continue
+                set inst [$db_pin getInst]
+                if {$inst eq $end_inst} continue
+                set twin [vt_twin [[$inst getMaster] getName] SLVT]
+                if {$twin ne "NULL" && $twin ne [$inst getMaster]} {
+                    $inst swapMaster $twin
+                    incr count
+                }
+            }
+        }
+        puts [format "eco: Vt pass %d: %d cells to SLVT, setup %.1f ps" $round $count [sta::worst_slack -max]]
+        incr swapped $count
+        if {$count == 0} break
+    }
+    return $swapped
+}
+
+# Pins over the slew or capacitance limit
+proc electrical_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[string match "*(VIOLATED)" [string trim $line]]} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# Drivers of pins over the slew or capacitance limit go to SLVT, whose
+# stronger drive sharpens the edge on the same wire
+proc swap_electrical_drivers {} {
+    set swapped 0
+    foreach pin_name [electrical_violators] {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set inst [[sta::sta_to_db_pin $driver] getInst]
+            set twin [vt_twin [[$inst getMaster] getName] SLVT]
+            if {$twin ne "NULL" && $twin ne [$inst getMaster]} {
+                $inst swapMaster $twin
+                incr swapped
+            }
+        }
+    }
+    return $swapped
+}
+
+# One round of swaps, setup paths first; every change must be a Vt twin
+# of the master in before
+proc vt_round {before} {
+    if {[sta::worst_slack -max] < 0} {
+        puts "eco: [swap_failing_paths 10] cells on failing paths swapped to SLVT"
+    }
+    puts "eco: [swap_electrical_drivers] drivers of slew or capacitance misses swapped to SLVT"
+    set vt_swaps 0
+    foreach inst [[block] getInsts] {
+        if {[needs_routing $inst $before]} {
+            error "eco: [$inst getName] changed size in a Vt round"
+        }
+        if {[dict get $before [$inst getName]] ne [[$inst getMaster] getName]} { incr vt_swaps }
+    }
+    puts "eco: $vt_swaps cells swapped to another Vt, wiring unchanged"
+}
