@@ -133,8 +133,10 @@ The findings of the first review are listed below.
        tree of run4 the macros hang on leaves 1.6 to 20.5 um away. The
        full signoff run on run4's routed database (``runs/run4_signoff.rst``)
        measured 61.6 ps of clock-pin slew at TT on two flop pins of
-       ``capture`` against the 60 ps limit, none at a macro pin: open,
-       the next run builds smaller leaf clusters
+       ``capture`` against the 60 ps limit, none at a macro pin. run6,
+       with leaf clusters of 12 sinks within 25 um, measured 55.4 ps at TT
+       over all 11,140 clock pins in its full sign-off run
+       (``runs/run6_clean.rst``): passes
    * - 11
      - Static IR exceeds 3% at 60 mW, and M6 never meets M8.
      - medium
@@ -142,10 +144,13 @@ The findings of the first review are listed below.
      - signoff ``ir`` on the routed database.
      - IR sources are 20 um bump pads on a 50 um pitch
        (``signoff/texel_eta.bumps.toml``). signoff ``ir`` on run4's routed
-       database at 56.8 mW: 1.46% on VDD and 2.999% (20.99 mV) on VSS,
-       worst at the north-west capture macro: passes, with no margin on
-       VSS, which has 8 bumps against 15 for VDD (estimate, macro power
-       from typical-only views)
+       database at 56.8 mW: 1.46% on VDD and 2.999% (20.99 mV) on VSS.
+       On run6's final database at 57.99 mW (``runs/run6_clean.rst``):
+       VDD 1.485% (10.4 mV), VSS 3.021% (21.1 mV), worst at the north-west
+       capture macro by the west edge: fails on VSS, which has 8 bumps
+       against 15 for VDD (estimate, macro power from typical-only
+       views); open in ``signoff/pending``, the grid needs more VSS
+       capacity near the west macros
 
 3 Second review
 ===============
