@@ -232,7 +232,7 @@ expect_failure = log=$(FLOW_DIR)/logs/$(1)_negative.log; mkdir -p $(FLOW_DIR)/lo
 clock-tree-report:
 	@$(call routed_run,clock_tree_report,,timed)
 
-# One leaf cluster hung on the port net and one leaf driver made tiny
+# Leaf clusters hung on the port net past its sink limit and one leaf driver made tiny
 clock-tree-report-negative:
 	@$(call expect_failure,clock_tree_report,tests/cases/clock_tree_damage.tcl,timed,"port net" "skew")
 

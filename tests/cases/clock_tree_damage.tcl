@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # clock_tree_damage.tcl
-# Leaf cluster on the clock port and a starved leaf
+# Leaf clusters on the clock port and a starved leaf
 # ------------------------------------------------------------------
 
 # Leaf nets of clk that no clock gate lies behind, largest first
@@ -25,20 +25,28 @@ while {[llength $pending]} {
     if {$net ne $root && [llength $registers]} { lappend leaves [list [llength $registers] $net $registers] }
 }
 set leaves [lsort -integer -decreasing -index 0 $leaves]
-if {[llength $leaves] < 2} {
-    error "damage: clk has [llength $leaves] buffered leaf nets, two are needed"
+# Leaf clusters, largest first, are taken off their leaf buffers and
+# hung on the port net until it carries more sinks than the report's
+# limit of 16 (run6's clusters hold 12 sinks, run4's 16); the next leaf
+# is starved below
+set moved 0
+set taken 0
+while {$moved <= 16} {
+    if {$taken + 1 >= [llength $leaves]} {
+        error "damage: clk has too few buffered leaf nets to load its port net"
+    }
+    lassign [lindex $leaves $taken] count net registers
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $root
+    }
+    puts "damage: $count clock pins moved from [$net getName] to the clk port net"
+    incr moved $count
+    incr taken
 }
-
-# The largest cluster taken off its leaf buffer and hung on the port net
-lassign [lindex $leaves 0] count net registers
-foreach iterm $registers {
-    $iterm disconnect
-    $iterm connect $root
-}
-puts "damage: $count clock pins moved from [$net getName] to the clk port net"
 
 # The driver of the next leaf swapped to the smallest buffer
-lassign [lindex $leaves 1] count net registers
+lassign [lindex $leaves $taken] count net registers
 foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set driver [$iterm getInst]
