@@ -1,6 +1,6 @@
 .. ------------------------------------------------------------------
 .. run6_clean.rst
-.. make signoff from a clean checkout, first stages
+.. make signoff from a clean checkout, every stage and the sign-off run
 .. ------------------------------------------------------------------
 
 ==============================================
@@ -21,7 +21,11 @@ session, and fillers in both Vt. The clone was brought forward with
 pull changed, so every stage ran from committed files. Its first start
 stopped at the placed stage (``DPL-0017``, no site for a sample_fetch flop
 inside the fenced region after design repair), which led to lifting the
-fence there.
+fence there. Its last pull, before the ECO stage, brought it to commit
+47eacc1 (the ECO with its Vt round first and routing in child
+sessions); fill, GDS, views and sign-off ran from that checkout, with
+``SIGNOFF_RECORD=1``. The run's stages from synthesis to GDS took
+17,207 s at 8 threads.
 
 2 Figures
 =========
@@ -155,6 +159,41 @@ the worst slew from 590 ps to 1.136 ns, the counts at TT and FF to 88 and
 80, and added two capacitance misses: its routing round moved wires that
 its repair had not seen.
 
+6 Own checks
+============
+
+``scripts/signoff_all.sh`` then ran the project's own checks on the
+final database (about 25 minutes), and ``make signoff`` ended with an
+error, as it must while the verdict is not a pass:
+
+=====================================  ==============================================
+Check                                  run6 final
+=====================================  ==============================================
+scan shift                             pass, 9 chains (211 s); negative run fails on
+                                       the broken chain
+clock tree report                      pass: clk skew 54.5 ps SS, 34.4 ps FF; latency
+                                       291.6 ps mean SS; worst clock pin 74.7 ps SS,
+                                       49.7 ps FF; ring_clk skew 43.9 ps SS
+clock tree report, negative run        did not fail on the port net (see below)
+utilization                            pass: 57.1% of the core, region density
+                                       0.617 (limit 0.75), 4,866 taps; negative run
+                                       fails
+register file to lanes                 fail: -21.2 ps at SS (38 pins), +327.7 ps
+                                       at FF; SLVT 2.1% (limit 32%); negative run
+                                       fails
+X check                                pass; negative run catches both broken
+                                       copies
+=====================================  ==============================================
+
+The clock-tree report's negative run hangs the largest leaf cluster on
+the clk port net and expects the report to fail on the port net. With
+run6's clusters of 12 sinks the port net carried 13 sinks against the
+report's limit of 16, so the negative run passed on that item: the
+damage, not the report, was too weak. The damage now moves whole
+clusters until more than 16 pins hang on the port net; run again on
+run6's final database it moved 24 and the report failed on the port net
+and on skew.
+
 7 Last Vt round on the ECO result
 =================================
 
@@ -199,3 +238,28 @@ its ``scan_en = 0`` case to the scan flops, and the row in
 ``signoff/pending`` is a ``tool:`` row. ``make rtl-synthesized`` runs the
 check on the synthesized netlist's database and stands in for it; it is
 part of ``scripts/signoff_all.sh``.
+
+9 Static IR
+===========
+
+signoff ``ir`` at 57.99 mW (TT workload, macro power from typical-only
+views, estimate): VDD 1.485% (10.4 mV, worst at the south-east table
+macro), VSS 3.021% (21.1 mV, limit 21 mV) at the north-west capture
+macro ``u_capture/u_ref0`` by the west edge. run4 read 2.999% there at
+56.8 mW. The bump model of the integration notes gives VSS 8 bumps
+(40 source points) against 15 for VDD (75), offset by half a pitch, so
+no VSS bump lies within 25 um of the west edge. The miss is open in
+``signoff/pending``; the grid needs more VSS capacity between the west
+macros and the nearest VSS bumps (wider or denser VSS straps on M7 to
+M9 there), which takes a run from the grid stage on.
+
+10 Next
+=======
+
+- A run from the grid stage with the VSS capacity near the west macros.
+- The register file's read-mux nets buffered against their routed
+  capacitance before detailed routing (repair at global route with a
+  larger slew margin in the register-file region, or buffering of the
+  read trees by their fanout and span), so that the ECO needs only its
+  Vt rounds.
+- ``make signoff`` again with the ECO's last Vt round.

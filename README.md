@@ -9,12 +9,13 @@ and feedback, and a fixed-schedule adaptation engine steps the two delay
 estimates and sixteen segment gains and rewrites the shadow table. It is one
 flat ASAP7 block with seven SRAM macros, clocked at 941 ps (1.0625 GHz).
 
-![Routed texel_eta, flow run run4: M2 to M7 of the final GDS](runs/layout_run4.png)
+![Routed texel_eta, flow run run6: M2 to M7 of the final GDS](runs/layout_run6.png)
 
-The picture shows M2 to M7 of run4's routed GDS, drawn by
+The picture shows M2 to M7 of run6's final GDS, drawn by
 `scripts/gds_picture.py` (`make layout-picture`); the register-file
-region is the dense block right of centre. The placement of flow run
-`run2` is in [runs/placed_run2.png](runs/placed_run2.png), and the
+region is the dense block right of centre. run4's routed GDS is in
+[runs/layout_run4.png](runs/layout_run4.png), the placement of flow run
+`run2` in [runs/placed_run2.png](runs/placed_run2.png), and the
 congestion map of run4's global route in
 [runs/congestion_grt.png](runs/congestion_grt.png).
 
@@ -27,40 +28,45 @@ and the review findings in [doc/design_review.rst](doc/design_review.rst).
 
 The table gives each target against the last measured figure and the run
 it comes from. The block is not signed off. The last full `signoff run`
-(51 minutes, runs/run4_signoff.rst) ran every check on run4's routed
-database, taken to GDS without its ECO stage, and failed on rtl, routing,
-drc, slack, clocks and electrical, each listed in signoff/pending. Timing
-through the macros and the macro power rest on their typical-only views
-and are estimates.
+(33 minutes, runs/run6_clean.rst) ran every check on run6, a `make
+signoff` from a clean checkout through routing, ECO, fill and GDS. It
+ended `SIGNOFF FAIL`: ir failed on VSS, rtl, slack and electrical were
+open, and routing, drc, clocks and record failed only on stale pending
+rows, since removed. Every miss stands in signoff/pending. Timing through
+the macros and the macro power rest on their typical-only views and are
+estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS | 0 | -73.4 ps (49 endpoints, TNS -1.105 ns) | signoff, run4 routed, no ECO |
-| Setup at FF | 0 | +192.9 ps | signoff, run4 routed, no ECO |
-| Hold | 0 | -8.3 ps SS, -5.5 ps TT, -6.9 ps FF | signoff, run4 routed, no ECO |
-| Slew and capacitance | Liberty (320 ps, 46 fF) | 1,733 pins over at SS, 9 over | signoff electrical, run4 |
-| Clock-pin slew at TT | 60 ps | 61.6 ps on 2 pins | signoff clocks, run4 |
-| Port-register skew | 30 ps | 22.7 ps | signoff clocks, run4 |
-| Static IR drop | 3% a rail | VDD 1.46%, VSS 2.999% (estimate) | signoff ir, run4 |
-| Power | about 60 mW (grid sizing) | 56.8 mW (estimate) | signoff power, run4 |
-| DRC | no class beyond a stock block's | 121 markers in 3 rules on clock trunks | signoff drc, run4 |
-| Routing | clean | 16 markers (15 Rect Only, 1 spacing) | signoff routing, run4 |
-| LVS | clean | pass | signoff lvs, run4 |
-| Global-route overflow | 0 | 0 | run4, `grt` stage |
+| Setup at SS | 0 | -21.2 ps (1 endpoint) | signoff slack, run6 |
+| Setup at TT, FF | 0 | +166.8 ps, +195.5 ps | signoff slack, run6 |
+| Setup at SS after the last Vt round | 0 | pass (36 of 36 items) | signoff slack on run6's ECO database with flow/eco_vt.tcl applied |
+| Hold | 0 | +17.3 ps SS, +11.9 ps TT, +4.8 ps FF | signoff slack, run6 |
+| Slew and capacitance | Liberty (320 ps, 46.08 fF) | 178 pins over at SS (worst 1.136 ns), 88 TT, 80 FF; 2 over 46.08 fF | signoff electrical, run6 |
+| Clock-pin slew at TT | 60 ps | 55.4 ps | signoff clocks, run6 |
+| Port-register skew | 47.05 ps (5% of the period) | 27.1 ps | signoff clocks, run6 |
+| Static IR drop | 3% a rail | VDD 1.485%, VSS 3.021% (estimate) | signoff ir, run6 |
+| Power | about 60 mW (grid sizing) | 57.99 mW (estimate) | signoff power, run6 |
+| DRC | no class beyond a stock block's | pass | signoff drc, run6 |
+| Routing | clean | pass | signoff routing, run6 |
+| LVS | clean | pass | signoff lvs, run6 |
+| Functional equivalence | final = synthesized = RTL | equiv pass; rtl on the synthesized netlist pass; rtl on the final netlist reports 518 registers (tool row) | signoff equiv and rtl, run6 |
+| Global-route overflow | 0 | 0 | run6, `grt` stage |
+| Detailed-route markers | 0 | 0 (route and ECO) | run6, `route` and `eco` stages |
 | Envelope latency | at most 30 cycles | 23 cycles | signoff bench, run workload |
 | Envelope throughput | 983.04 MSps | 983.23 MSps | signoff bench, run workload |
 | Iteration cycles times LANES | at most 32,768 | 8,543 x 3 = 25,629 | signoff bench, run workload |
 | LANES | 3 to 6 | 3 | runs/lanes.rst |
-| Cells | about 50,000 (estimate) | 114,989 placed | run4, signoff placement |
-| Synthesized cells | at most 150,000 (signoff size) | 107,173 (run4); 108,747 with the array mapping | signoff size; `make synth` |
+| Cells | about 50,000 (estimate) | 118,546 placed | signoff placement, run6 |
+| Synthesized cells | at most 150,000 (signoff size) | 108,740 | signoff size, run6 |
 | Starting utilization | 52% | 51.8% | scripts/utilization.tcl |
-| SLVT share | at most 32% | 1.5% | run4, `grt` stage |
-| Register file to lanes, setup slack | positive at SS and FF | -53.7 ps SS, +349.0 ps FF | scripts/regfile_lane_slack.tcl, run4 final, no ECO |
-| Clock skew over registers, clk | project limit 60 ps | 58.9 ps SS, 39.3 ps FF | scripts/clock_tree_report.tcl, run4 final |
-| Utilization after routing | region density at most 0.75 | 56.4% core, region 0.604 | scripts/utilization.tcl, run4 final |
-| Scan chains | every flop, shift without error | 9 chains pass on the routed netlist | scripts/scan_shift.py, run4 final |
-| Coverage | 90% of lines and branches | 99.35% lines, 98.87% branches | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants |
+| SLVT share | at most 32% | 2.1% (2,461 of 118,546) | scripts/regfile_lane_slack.tcl, run6 final |
+| Register file to lanes, setup slack | positive at SS and FF | -21.2 ps SS, +327.7 ps FF | scripts/regfile_lane_slack.tcl, run6 final |
+| Clock skew over registers, clk | project limit 60 ps | 54.5 ps SS, 34.4 ps FF | scripts/clock_tree_report.tcl, run6 final |
+| Utilization after routing | region density at most 0.75 | 57.1% core, region 0.617 | scripts/utilization.tcl, run6 final |
+| Scan chains | every flop, shift without error | 9 chains pass on the final netlist | scripts/scan_shift.py, run6 final |
+| Coverage | 90% of lines and branches | 99.35% lines, 98.87% branches | signoff coverage, run6 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants, run6 |
 
 ## Status
 
@@ -75,25 +81,27 @@ commit.
 
 Open, and not signed off:
 
-- run4's ECO stage has not completed. Its first form restarted the router
-  from broken wiring, its second stopped on DRT-1231, and its third
-  rerouted every neighbour net in global routing; the stage now ends global
-  routing before it frees the neighbours' wires (runs/run4_tree_route.rst).
-- run6, which carries every fix below, runs `make signoff` from a clean
-  checkout (runs/run6_clean.rst). Through global routing it reached
-  +13.3 ps setup at SS and +8.1 ps hold at FF with no overflow; detailed
-  routing was running at the last commit. Its sign-off verdict, the
-  hand-off views and runs/signoff.csv follow from it.
-- Fixed in the flow but not yet measured on a routed run: the clock trunk
-  rule (double spacing, default width) against the routing and DRC
-  markers; margins at global route and the ECO's slew repair against the
-  register-file slew and setup misses; smaller leaf clusters against the
-  clock-pin slew; register names kept through synthesis for `rtl`;
-  LVT and SLVT fillers.
-- VSS meets the IR limit with no margin (20.99 mV of 21 mV), since its
-  bump array holds 8 pads against 15 for VDD.
-- Gated clock branches arrive up to 170 ps before ungated ones; hold
-  repair added 5,139 buffers.
+- run6 (`make signoff` from a clean checkout, runs/run6_clean.rst) ran
+  every check to a verdict. Its ECO closed setup by Vt swaps, then
+  buffered the slew misses and routed again, which moved wires and left
+  setup at -21.2 ps on one endpoint. The ECO stage now ends with a second
+  Vt round (flow/eco_vt.tcl); on a copy of run6's ECO database it passes
+  signoff's slack check, and no `make signoff` run has carried it yet.
+- Slew on the register file's read-mux nets: 178 pins over 320 ps at SS
+  after the ECO (234 before it), all in `lane_regfile`. Those nets need
+  buffering against their routed capacitance before detailed routing;
+  routing them again in the ECO made the worst slew worse.
+- Static IR on VSS: 3.021% against 3% at 57.99 mW (estimate), at the
+  north-west capture macro by the west edge, where the bump model gives
+  VSS 8 bumps against 15 for VDD. The grid needs more VSS capacity there.
+- signoff's rtl check reports 518 registers of the scan-inserted netlist
+  as differing, but passes on the synthesized netlist and on the same
+  scan database with the SE pins tied low, while equiv proves the final
+  netlist equal to the synthesized one. It is a `tool:` row in
+  signoff/pending; `make rtl-synthesized`, part of `make signoff`, runs
+  the check on the synthesized netlist in its place.
+- Gated clock branches arrive early, and hold repair adds about 5,000
+  buffers.
 - The design is about twice the planned cell count (runs/lanes.rst).
 - Three multitone convergence tests of the model are expected failures.
 - Mutant survivors 17, 104 and 105, and eight uncovered branches, are
@@ -129,7 +137,11 @@ It took 35 minutes from a clean clone with an empty HOME (4 threads).
 hand-off views (`make views`: Liberty at SS, TT and FF, LEF, netlist,
 SPEF), then runs `signoff run` and the own checks (`scripts/signoff_all.sh`):
 scan shift, clock tree, utilization, routed register-file slack and the
-X check, each with its negative run.
+X check, each with its negative run, and `make rtl-synthesized`. In run6 the
+stages from synthesis to GDS took 4.8 hours at 8 threads (global routing
+with its repair 1.2, detailed routing 1.5, the ECO 1.2), then the views
+a few minutes, sign-off 33 minutes and the own checks about 25
+(runs/run6_clean.rst).
 
 ## Layout of the repository
 
