@@ -253,7 +253,21 @@ no VSS bump lies within 25 um of the west edge. The miss is open in
 macros and the nearest VSS bumps (wider or denser VSS straps on M7 to
 M9 there), which takes a run from the grid stage on.
 
-10 Next
+10 Slew misses by net
+=====================
+
+A scratch session on run6's final database with ``final.spef`` at SS
+(``report_check_types -max_slew -violators``, each violating pin traced to
+its net) found the 178 slew misses on 39 nets, all in ``lane_regfile``,
+with spans (half-perimeter of their pins) of 30 to 79 um and fanouts of
+2 to 10. Their drivers are small: 16 BUFx3 and 3 BUFx2 in SLVT, which the
+ECO's ``repair_design`` inserted (their nets are numbered from net8424,
+and the highest in ``route.odb`` is net8421), 11 INVx1, 6 INVx2, one
+INVx3, one BUFx3 in LVT and one flop. The ECO's repair sized those buffers without parasitics on the new
+nets (``EST-0027``, no estimate), and the routing round then gave them
+their routed span.
+
+11 Next
 =======
 
 - A run from the grid stage with the VSS capacity near the west macros.
@@ -261,5 +275,7 @@ M9 there), which takes a run from the grid stage on.
   capacitance before detailed routing (repair at global route with a
   larger slew margin in the register-file region, or buffering of the
   read trees by their fanout and span), so that the ECO needs only its
-  Vt rounds.
+  Vt rounds; where the ECO still buffers, drivers sized from the
+  extracted load of their net rather than from a net without
+  parasitics.
 - ``make signoff`` again with the ECO's last Vt round.
