@@ -203,10 +203,30 @@ stage now ends with a Vt round on the extracted result
 run6's ``eco.odb`` and ``eco.spef``, it swapped 8 cells on the failing
 path and 19 drivers of electrical misses to SLVT, which took setup at SS
 from -21.2 ps to +6.3 ps and electrical misses from 180 to 148 in the
-flow's timing. ``signoff run --only slack,electrical,clocks`` on that copy
-taken to GDS: slack passed (36 of 36 items), clocks passed, and
-electrical failed with 146 slew pins at SS (worst 1.032 ns) and 2
-capacitance misses. No ``make signoff`` run has carried this round yet.
+flow's timing. The copy was taken through ``flow/final.tcl`` and
+``flow/gds.sh`` in a scratch folder, and a full ``signoff run`` on it (a
+scratch configuration named run6ecovt_full that differs from
+``signoff/texel_eta.toml`` only in its ``[files]``) gave:
+
+=====================================  ==============================================
+Check                                  run6 ECO database after the last Vt round
+=====================================  ==============================================
+slack                                  pass, 36 of 36 items: setup +6.3 ps SS,
+                                       +166.1 ps TT, +195.5 ps FF; hold +17.3 ps SS,
+                                       +11.9 ps TT, +4.8 ps FF
+electrical                             fail: 146 slew pins at SS (worst 1.032 ns),
+                                       83 at TT, 78 at FF; 2 drivers over 46.08 fF
+ir                                     fail: VSS 3.021%, as in run6
+rtl                                    fail: the same 518 registers (section 8)
+record                                 error: runs/signoff.csv holds no row under
+                                       the scratch name
+other checks                           pass: routing, drc, clocks, lvs and the
+                                       rest (25 checks in all)
+=====================================  ==============================================
+
+The pending rows are keyed by the configuration's name, so none applied
+to the scratch name and the open items show as failures there. No
+``make signoff`` run has carried this round yet.
 
 8 The rtl check and the scan flip-flops
 =======================================

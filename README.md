@@ -40,7 +40,7 @@ estimates.
 |---|---|---|---|
 | Setup at SS | 0 | -21.2 ps (1 endpoint) | signoff slack, run6 |
 | Setup at TT, FF | 0 | +166.8 ps, +195.5 ps | signoff slack, run6 |
-| Setup at SS after the last Vt round | 0 | pass (36 of 36 items) | signoff slack on run6's ECO database with flow/eco_vt.tcl applied |
+| Setup at SS after the last Vt round | 0 | +6.3 ps (slack passes, 36 of 36 items) | full signoff run on a copy of run6's ECO database with flow/eco_vt.tcl applied (runs/run6_clean.rst, section 7) |
 | Hold | 0 | +17.3 ps SS, +11.9 ps TT, +4.8 ps FF | signoff slack, run6 |
 | Slew and capacitance | Liberty (320 ps, 46.08 fF) | 178 pins over at SS (worst 1.136 ns), 88 TT, 80 FF; 2 over 46.08 fF | signoff electrical, run6 |
 | Clock-pin slew at TT | 60 ps | 55.4 ps | signoff clocks, run6 |
