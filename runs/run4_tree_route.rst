@@ -231,7 +231,7 @@ no ECO result is recorded yet.
 13 ECO stage, fifth attempt: the cost of routing again
 ======================================================
 
-The fourth attempt was stopped by the end of its session. The fifth ran
+The fourth attempt was stopped before it finished. The fifth ran
 detailed routing in a child session (``flow/eco_route.tcl``) on the
 repaired database, with 1,070 nets of 866 changed cells and the 1,738
 nets of the cells that abut them in their rows freed. Extraction, repair
