@@ -131,7 +131,7 @@ tests, `signoff run --only lock,design,bench`, `--only mutants` and
 `--only coverage`, the four-state X check and its negative run, the flow
 through global placement and legalization, the floorplan and scan check
 with its negative run, and `signoff run --early` on the legal database.
-It took 35 minutes from a clean clone with an empty HOME (4 threads).
+It took 24.5 minutes from a clean clone with an empty HOME (4 threads).
 
 `make signoff` builds the flow through routing, the ECO, fill, GDS and the
 hand-off views (`make views`: Liberty at SS, TT and FF, LEF, netlist,
