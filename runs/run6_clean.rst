@@ -149,6 +149,13 @@ coverage                               pass: 99.35% of lines, 98.87% of branches
 mutants                                pass: 29 of 30, 18 of 20 in control logic
 =====================================  ==============================================
 
+With ``signoff/pending`` brought up to date (stale rows removed, the IR
+miss added) and ``runs/signoff.csv`` committed, ``signoff run
+signoff/texel_eta.toml`` ran again on run6's final database, unchanged
+(40 minutes): ``SIGNOFF OPEN``, 25 checks passed, record passed (22 of
+22 figures within 2%), and rtl, ir, slack and electrical open, each under
+its pending row.
+
 The same sign-off run on run6's routed database taken to GDS without its
 ECO (a scratch copy: ``route.odb`` as ``eco.odb``, then ``flow/final.tcl``
 and ``flow/gds.sh``) passed routing, drc and clocks as well and read

@@ -32,7 +32,9 @@ it comes from. The block is not signed off. The last full `signoff run`
 signoff` from a clean checkout through routing, ECO, fill and GDS. It
 ended `SIGNOFF FAIL`: ir failed on VSS, rtl, slack and electrical were
 open, and routing, drc, clocks and record failed only on stale pending
-rows, since removed. Every miss stands in signoff/pending. Timing through
+rows. With the pending list brought up to date, the same run on the same
+database ended `SIGNOFF OPEN`: 25 checks pass, and rtl, ir, slack and
+electrical are open, each in signoff/pending. Timing through
 the macros and the macro power rest on their typical-only views and are
 estimates.
 
