@@ -25,13 +25,30 @@ run_check() {
     tail -3 "$logs/signoff_$name.log"
 }
 
-# SIGNOFF_RECORD=1 renews runs/signoff.csv, which later runs are held to
-run_check signoff signoff run signoff/texel_eta.toml --out "$out" ${SIGNOFF_RECORD:+--record}
+# SIGNOFF_RECORD=1 renews runs/signoff.csv, which later runs are held to;
+# SIGNOFF_RELEASE=1 applies the release bars, under which an open item fails.
+# The sign-off run and the own checks read only finished files, so they run
+# side by side: the sign-off run on SIGNOFF_JOBS cores, the own checks'
+# OpenROAD sessions on CHECK_THREADS threads each, one check at a time.
+signoff_jobs=${SIGNOFF_JOBS:-11}
+check_threads=${CHECK_THREADS:-4}
+echo "=== signoff (in the background, $signoff_jobs cores)"
+signoff run signoff/texel_eta.toml -j "$signoff_jobs" --out "$out" \
+    ${SIGNOFF_RECORD:+--record} ${SIGNOFF_RELEASE:+--release} > "$logs/signoff_signoff.log" 2>&1 &
+signoff_pid=$!
 for target in scan-shift scan-shift-negative clock-tree-report clock-tree-report-negative \
               utilization utilization-negative regfile-slack-routed regfile-slack-routed-negative \
               xcheck xcheck-negative views-readback views-readback-negative rtl-synthesized; do
-    run_check "$target" make --no-print-directory "$target"
+    run_check "$target" make --no-print-directory THREADS="$check_threads" "$target"
 done
+if wait "$signoff_pid"; then
+    results+=("PASS")
+else
+    results+=("FAIL")
+fi
+names+=("signoff")
+echo "=== signoff"
+tail -3 "$logs/signoff_signoff.log"
 
 verdict=$(grep -h "^SIGNOFF " "$logs/signoff_signoff.log" | tail -1)
 echo
