@@ -51,8 +51,16 @@ proc electrical_misses {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
+# Hold is held to a small margin at both corners: the flow's extraction
+# and sign-off's agreed to 0.1 ps in run7, but run8's routed FF hold of
+# +0.0 ps would pass or fail on rounding, and a top level reads hold
+# inside a block a few ps worse than the block alone
+set eco_hold_margin 2.0
+
 proc is_clean {} {
-    return [expr {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && [electrical_misses] == 0}]
+    global eco_hold_margin
+    return [expr {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= $eco_hold_margin \
+                      && [electrical_misses] == 0}]
 }
 
 puts "eco: [electrical_misses] slew and capacitance misses"
@@ -76,6 +84,10 @@ set before [master_names]
 # register-file reads by 35 ps. Misses that swaps cannot close are left
 # for sign-off to report, and their cause is fixed before routing.
 vt_round $before
+if {[sta::worst_slack -min] < $eco_hold_margin} {
+    puts "eco: [swap_hold_leaves $eco_hold_margin 5] leaf clock buffers swapped to SLVT for hold"
+    vt_round_check $before
+}
 report_slack "after Vt swaps"
 puts "eco: [electrical_misses] slew and capacitance misses after Vt swaps"
 foreach corner {slow fast} {
@@ -85,7 +97,7 @@ foreach corner {slow fast} {
 if {[is_clean]} {
     puts "eco: closed by Vt swaps"
 } else {
-    puts "eco: misses remain after Vt swaps"
+    puts [format "eco: misses remain after Vt swaps (hold margin %.1f ps)" $eco_hold_margin]
 }
 
 require_supplies

@@ -114,6 +114,11 @@ proc vt_round {before} {
         puts "eco: [swap_failing_paths 10] cells on failing paths swapped to SLVT"
     }
     puts "eco: [swap_electrical_drivers] drivers of slew or capacitance misses swapped to SLVT"
+    vt_round_check $before
+}
+
+# Every change against before must be a Vt twin, so that the wiring stands
+proc vt_round_check {before} {
     set vt_swaps 0
     foreach inst [[block] getInsts] {
         if {[needs_routing $inst $before]} {
@@ -122,4 +127,75 @@ proc vt_round {before} {
         if {[dict get $before [$inst getName]] ne [[$inst getMaster] getName]} { incr vt_swaps }
     }
     puts "eco: $vt_swaps cells swapped to another Vt, wiring unchanged"
+}
+
+# Hold: the leaf clock buffer ahead of each endpoint under the hold
+# margin goes to its SLVT twin, which brings the capturing clock earlier
+# with every wire kept. A swap stays only if the worst hold at either
+# corner rises, setup stays at or above its value before (or 0), and no
+# slew or capacitance miss appears; otherwise it is undone. The data
+# paths of run8's one thin endpoint (u_capture/u_envcap write data, +0.0
+# ps at FF) were all LVT with 631 ps of setup slack, and the kit's
+# like-footprint downsizes (INVx1 to INVxp67) move the input pin off the
+# router's access point, so only the clock side can move without routing.
+proc worst_hold {} {
+    return [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+}
+
+proc worst_setup {} {
+    return [expr {min([sta::worst_slack -max -corner slow], [sta::worst_slack -max -corner fast])}]
+}
+
+# The driver of the clock net at the endpoint's instance: a register's
+# clock pin, or a macro's clock input, whose net is a clock net
+proc capture_leaf_driver {endpoint_pin} {
+    set cell [get_cells -of_objects $endpoint_pin]
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin direction] ne "input"} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set db_net [sta::sta_to_db_net $net]
+        if {![get_property $pin is_register_clock] && [$db_net getSigType] ne "CLOCK"} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            return [[sta::sta_to_db_pin $driver] getInst]
+        }
+    }
+    return NULL
+}
+
+proc swap_hold_leaves {margin max_rounds} {
+    set tried {}
+    set swapped 0
+    for {set round 1} {$round <= $max_rounds && [worst_hold] < $margin} {incr round} {
+        set count 0
+        foreach path_end [find_timing_paths -path_delay min -group_path_count 100 \
+                              -endpoint_path_count 1 -slack_max $margin] {
+            set driver [capture_leaf_driver [$path_end pin]]
+            if {$driver eq "NULL" || [lsearch -exact $tried [$driver getName]] >= 0} continue
+            lappend tried [$driver getName]
+            set master [$driver getMaster]
+            set twin [vt_twin [$master getName] SLVT]
+            if {$twin eq "NULL" || $twin eq $master} continue
+            set hold_before  [worst_hold]
+            set setup_before [worst_setup]
+            set misses_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+            $driver swapMaster $twin
+            set hold_after  [worst_hold]
+            set setup_after [worst_setup]
+            set misses_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+            if {$hold_after > $hold_before && $setup_after >= min($setup_before, 0.0) \
+                    && $misses_after <= $misses_before} {
+                puts [format "eco: hold leaf %s to SLVT: hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+                          [$driver getName] $hold_before $hold_after $setup_before $setup_after]
+                incr count
+            } else {
+                $driver swapMaster $master
+                puts [format "eco: hold leaf %s kept: hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+                          [$driver getName] $hold_before $hold_after $setup_before $setup_after]
+            }
+        }
+        incr swapped $count
+        if {$count == 0} break
+    }
+    return $swapped
 }
