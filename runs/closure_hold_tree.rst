@@ -128,6 +128,24 @@ Hold WNS after repair, SS, FF     +23.4, +9.7 ps    +23.4, +9.7 ps
 Setup WNS after repair, SS        +9.3 ps           +9.3 ps
 ================================  ================  ==================
 
-The routed skew that this gives is not yet measured; the next run's
-``make clock-tree-report`` gives it.
+6 run8
+======
+
+run8 carried the corrected balancing from a clean clone (runs/run8.rst).
+Its tree stage matched the trial (4 delay buffers, 5,581 hold buffers,
+hold +9.7 ps at FF), and global routing added 423 hold buffers at its
+12 ps margin. Routed and extracted, the skew over the clk registers is
+back under the limit:
+
+================================  ================  ==================
+Figure (final database)           run7              run8
+================================  ================  ==================
+clk skew over registers, SS       83.2 ps           53.1 ps
+clk skew over registers, FF       n/a               29.3 ps
+Port-register skew, SS (signoff)  30.9 ps           28.9 ps
+Hold WNS, SS and FF (signoff)     +2.6, -1.0 ps     +7.8, +2.7 ps
+================================  ================  ==================
+
+The FF hold of run8 needed the ECO's leaf-buffer step (routed +0.0 ps,
+runs/run8.rst, section 3).
 

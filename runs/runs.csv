@@ -10,3 +10,5 @@ run6_grt,grt,13.3,0.0,189.1,8.1,0,n/a,118409,14904,14807.9,39765.0,0.5666,0.0191
 run6_final,final,-21.2,-21.2,197.6,3.4,0,0,118546,15041,14819.5,39765.0,0.5669,0.0208
 run7_grt,grt,15.6,0.0,187.6,7.7,0,n/a,118399,14888,14867.2,39715.9,0.5688,0.0251
 run7_final,final,27.4,0.0,196.2,-1.0,0,0,118399,14888,14867.2,39715.9,0.5688,0.0252
+run8_grt,grt,11.3,0.0,182.1,8.0,0,n/a,118713,15202,14893.2,39715.9,0.5695,0.0263
+run8_final,final,36.4,0.0,195.4,2.7,0,0,118713,15202,14893.2,39715.9,0.5695,0.0263

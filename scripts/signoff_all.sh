@@ -28,8 +28,9 @@ run_check() {
 # SIGNOFF_RECORD=1 renews runs/signoff.csv, which later runs are held to;
 # SIGNOFF_RELEASE=1 applies the release bars, under which an open item fails.
 # The sign-off run and the own checks read only finished files, so they run
-# side by side: the sign-off run on SIGNOFF_JOBS cores, the own checks'
-# OpenROAD sessions on CHECK_THREADS threads each, one check at a time.
+# side by side: the sign-off run on SIGNOFF_JOBS cores and the own checks
+# one at a time on CHECK_THREADS threads (the utilization check, which loads
+# the flow's settings, takes the flow's thread count).
 signoff_jobs=${SIGNOFF_JOBS:-11}
 check_threads=${CHECK_THREADS:-4}
 echo "=== signoff (in the background, $signoff_jobs cores)"
