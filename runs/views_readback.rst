@@ -368,7 +368,31 @@ layout facts.
    FAIL: layout net u_probe/net1 is routed on M8, where the abstract shows supply metal only
    FAIL: layout facts hold no supply strap on M8
 
-6 Open items
+6 run8, the release run
+=======================
+
+``make signoff`` built the views again from run8's final database and
+read them back in the same way (runs/run8.rst). The arcs agreed as
+before:
+
+========  ================  ======  ===================  ==================
+Corner    Arc               Arcs    Largest difference   Largest value
+========  ================  ======  ===================  ==================
+SS        setup             186     0.00 ps              459.5 ps
+SS        hold              182     0.00 ps              230.1 ps
+SS        clock to output   86      0.54 ps              505.7 ps
+TT        setup             186     0.00 ps              321.6 ps
+TT        hold              182     0.00 ps              176.1 ps
+TT        clock to output   86      0.53 ps              381.0 ps
+FF        setup             186     0.00 ps              246.0 ps
+FF        hold              182     0.00 ps              146.8 ps
+FF        clock to output   86      0.54 ps              309.4 ps
+========  ================  ======  ===================  ==================
+
+The damaged copy failed on each of its six faults, among them the moved
+``env_valid`` pin, the blanket M9 obstruction and the dropped M8 strap.
+
+7 Open items
 ============
 
 - ``write_timing_model`` writes one clock-to-output value for each output,

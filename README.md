@@ -9,15 +9,13 @@ and feedback, and a fixed-schedule adaptation engine steps the two delay
 estimates and sixteen segment gains and rewrites the shadow table. It is one
 flat ASAP7 block with seven SRAM macros, clocked at 941 ps (1.0625 GHz).
 
-![texel_eta, run7 final layout: macros, the register-file region and the standard cells by unit](runs/layout_run7_floorplan.png)
+![texel_eta, run8 final layout: macros, the register-file region and the standard cells by unit](runs/layout_run8_floorplan.png)
 
-The picture shows run7's final layout on the frozen outline (249.48 x
-166.32 um), with the seven macros filled and named, the register-file
-region (`lane_cluster`) outlined and the standard cells shaded by unit
-(`make layout-picture`, runs/layout_run6_pictures.rst). Its routed wires
-on M2 to M7 are in [runs/layout_run7_routed.png](runs/layout_run7_routed.png),
-and run6's pictures in runs/layout_run6_floorplan.png and
-runs/layout_run6_routed.png.
+The picture shows the final layout of run8, the release run, on the frozen
+outline (249.48 x 166.32 um), with the seven macros filled and named, the
+register-file region (`lane_cluster`) outlined and the standard cells
+shaded by unit (`make layout-picture`). Its routed wires on M2 to M7 are
+in [runs/layout_run8_routed.png](runs/layout_run8_routed.png).
 
 The specification is in [doc/specification.rst](doc/specification.rst),
 the ports and registers in [doc/interface.rst](doc/interface.rst), the
@@ -27,52 +25,48 @@ floorplan and integration notes for the top level in
 
 ## Targets and results
 
-The table gives each target against the last measured figure and the run
-it comes from. The block is not signed off. The last sign-off run
-(runs/run7.rst) ran every check on run7's final database, built from
-commit c5e2c17 in a clone at 12 threads, and ended `SIGNOFF FAIL`: 24
-checks pass; ir failed only because its pending row had nothing left to
-cover, and record because setup moved from the recorded -21.2 ps to
-+27.4 ps; slack (hold -1.0 ps at FF on two endpoints), electrical (10
-slew pins at SS) and rtl (a `tool:` row) are open, each in
-signoff/pending with the fix that followed. Timing through the macros
-and the macro power rest on their typical-only views and are estimates.
-runs/signoff.csv holds run6's recorded figures until a passing run
-renews it.
+The table gives each target against the figure of run8 (runs/run8.rst),
+a `make signoff` from a clean clone of main at 12 threads: stages to
+detailed routing from commit 2850c76, the ECO and everything after it
+from afbfc5b. **The block is not signed off.** Every sign-off check
+passes except rtl, which is a `tool:` row in signoff/pending, so the
+verdict is `SIGNOFF OPEN` and the release bars fail on that row (section
+Release). Timing through the macros, the macro power and the IR drop rest
+on the macros' typical-only views and are estimates.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured in run8 | Source |
 |---|---|---|---|
-| Setup at SS | 0 | +27.4 ps | signoff slack, run7 |
-| Setup at TT, FF | 0 | +164.6 ps, +196.8 ps | signoff slack, run7 |
-| Hold | 0 | +2.6 ps SS, +5.1 ps TT, -1.0 ps FF (2 endpoints, TABLE_A write data) | signoff slack, run7 |
-| Slew and capacitance | Liberty (320 ps, 46.08 fF) | 10 pins over at SS (worst 364.1 ps), none at TT or FF; no capacitance miss | signoff electrical, run7 |
-| Clock-pin slew at TT | 60 ps | 53.6 ps | signoff clocks, run7 |
-| Port-register skew | 47.05 ps (5% of the period) | 30.9 ps | signoff clocks, run7 |
-| Static IR drop | 3% a rail | VDD 0.72%, VSS 1.30% (estimate) | signoff ir, run7 |
-| Power | about 60 mW (grid sizing) | 58.05 mW (estimate) | signoff power, run7 |
-| DRC | no class beyond a stock block's | pass | signoff drc, run7 |
-| Routing | clean | pass, 0 router markers | signoff routing, run7 |
-| LVS | clean | pass | signoff lvs, run7 |
-| Functional equivalence | final = synthesized = RTL | equiv pass; rtl on the synthesized netlist pass (run6); rtl on the final netlist reports 518 registers (tool row) | signoff equiv and rtl, run7 |
-| Outline | die 41,450 to 41,650 um2, 1.5:1 | 249.48 x 166.32 um, 41,493.5 um2 | signoff goals, run7 |
-| Global-route overflow | 0 | 0 | run7, `grt` stage |
-| Detailed-route markers | 0 | 0 | run7, `route` stage |
+| Setup at SS | 0 | +36.4 ps | signoff slack |
+| Setup at TT, FF | 0 | +162.1 ps, +195.2 ps | signoff slack |
+| Hold at SS, TT, FF | 0 | +7.8 ps, +7.7 ps, +2.7 ps | signoff slack |
+| Slew and capacitance | Liberty (320 ps, 23.04 fF) | no pin over at any corner or mode; worst 317.7 ps, 14.8 fF | signoff electrical |
+| Clock-pin slew at TT | 60 ps | 55.0 ps | signoff clocks |
+| Port-register skew | 47.05 ps (5% of the period) | 28.9 ps at SS | signoff clocks |
+| Static IR drop | 3% a rail | VDD 0.72%, VSS 1.30% (estimate) | signoff ir |
+| Power | about 60 mW (grid sizing) | 58.05 mW, 37.93 mW of it in the macros (estimate) | signoff power |
+| DRC | no class beyond a stock block's | pass | signoff drc |
+| Routing | clean | pass, 0 router markers | signoff routing |
+| LVS | clean | pass | signoff lvs |
+| Functional equivalence | final = synthesized = RTL | equiv pass; rtl on the synthesized netlist pass; rtl on the final netlist reports 518 registers (tool row) | signoff equiv and rtl, make rtl-synthesized |
+| Outline | die 41,450 to 41,650 um2, 1.5:1 | 249.48 x 166.32 um, 41,493.5 um2 | signoff goals |
+| Global-route overflow | 0 | 0 | `grt` stage |
+| Detailed-route markers | 0 | 0 | `route` stage |
 | Envelope latency | at most 30 cycles | 23 cycles | signoff bench, run workload |
 | Envelope throughput | 983.04 MSps | 983.23 MSps | signoff bench, run workload |
 | Iteration cycles times LANES | at most 32,768 | 8,543 x 3 = 25,629 | signoff bench, run workload |
 | LANES | 3 to 6 | 3 | runs/lanes.rst |
-| Cells | about 50,000 (estimate) | 118,399 placed | signoff placement, run7 |
-| Synthesized cells | at most 150,000 (signoff size) | 108,745 | signoff size, run7 |
-| Starting utilization | 52% | 52.0% | doc/integration.rst, section 1 |
-| SLVT share | at most 32% | 2.5% (2,981 of 118,399) | scripts/regfile_lane_slack.tcl, run7 final |
-| Register file to lanes, setup slack | positive at SS and FF | +236.6 ps SS, +555.4 ps FF | scripts/regfile_lane_slack.tcl, run7 final |
-| Clock skew over registers, clk | project limit 60 ps | 83.2 ps SS (fails; run6 54.5 ps) | scripts/clock_tree_report.tcl, run7 final |
-| Utilization after routing | region density at most 0.75 | 57.2% core, region 0.618 | scripts/utilization.tcl, run7 final |
-| Scan chains | every flop, shift without error | 9 chains pass on the final netlist | scripts/scan_shift.py, run7 final |
-| Hand-off views | read back against the block | Liberty arcs within 0.63 ps at SS, TT and FF (run6 views) | runs/views_readback.rst |
-| Coverage | 90% of lines and branches | 99.35% lines, 98.87% branches | signoff coverage, run7 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants, run7 |
-| make signoff run time | under 5 hours | stages 2.6 h at 12 threads (run7) | runs/run7.rst |
+| Cells | about 50,000 (estimate) | 118,713 placed | signoff placement |
+| Synthesized cells | at most 150,000 (signoff size) | 108,745 | signoff size |
+| Starting utilization | 52% | 52.0% | scripts/utilization.tcl |
+| SLVT share | at most 32% | 2.6% (3,118 of 118,713) | scripts/regfile_lane_slack.tcl |
+| Register file to lanes, setup slack | positive at SS and FF | +251.2 ps SS, +564.9 ps FF | scripts/regfile_lane_slack.tcl |
+| Clock skew over registers, clk | project limit 60 ps | 53.1 ps SS, 29.3 ps FF | scripts/clock_tree_report.tcl |
+| Utilization after routing | region density at most 0.75 | 57.3% core, region 0.619 | scripts/utilization.tcl |
+| Scan chains | every flop, shift without error | 9 chains pass on the final netlist | scripts/scan_shift.py |
+| Hand-off views | read back against the block | Liberty setup and hold arcs within 0.00 ps, clock to output within 0.54 ps, at SS, TT and FF | scripts/views_readback.sh |
+| Coverage | 90% of lines and branches | 99.35% lines, 98.87% branches | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants |
+| make signoff run time | under 5 hours | 3.5 h at 12 threads: stages 2.3 h, views 14 min, sign-off and own checks side by side 50 min | runs/run8.rst |
 
 ## Status
 
@@ -84,23 +78,29 @@ with its ECO, the hand-off views with their read-back, and the
 integration notes. The RTL is frozen (runs/rtl_freeze.rst); the three
 changes made since, each with its reason, are listed there.
 
-The closure work since run6 is recorded by class, each fix at its cause
-and each with a trial before the run:
+Closure since run6 went by class, each fix at its cause and each with a
+trial before a run. run7 carried the first round and run8 the rest:
 
 - Slew and setup on the register file (runs/closure_electrical_setup.rst,
-  runs/parasitic_correlation.rst): the global-route estimate read M4 to
-  M7 capacitance 1.09 to 1.38 times low; it is now fitted to the
-  extraction, a closing design repair follows timing repair, and the ECO
-  keeps to Vt swaps of like footprint so the routing stands.
-- Static IR (runs/closure_ir.rst): M8 and M9 straps at half the pitch put
-  two straps of each net under every bump pad; run6's grid rebuilt so read
-  VSS 1.28% and VDD 0.75% against 3.04% and 1.52%.
+  runs/parasitic_correlation.rst): the global-route estimate now uses M4
+  to M7 capacitance fitted to extraction, a closing design repair follows
+  timing repair, and a BUFx4 goes next to the driver of any net still over
+  the slew limit. run8's routed database had no slew or capacitance miss
+  before the ECO (run6: 178 pins at SS), and routed setup came out 25.1 ps
+  better than the global-route estimate (run6: 49.3 ps worse).
+- Static IR (runs/closure_ir.rst): M8 and M9 straps at 10.8 um put two
+  straps of each net under every bump pad; VSS 1.30% against 3.02% in
+  run6.
 - Gated clock branches (runs/closure_hold_tree.rst): delay buffers ahead
-  of early clock gates cut hold TNS before repair by 24% and hold buffers
-  from 6,173 to 5,993 on run6's placement; most of the rest sit on scan
-  links.
-- The rtl check (runs/closure_rtl.rst): holding the scan flops' SE pins
-  as documented leaves the same 518 registers, so it stays a `tool:` row.
+  of clock gates whose registers are early at both corners; clk skew 53.1
+  ps at SS in run8 (run7, balanced at FF alone: 83.2 ps).
+- Hold: global route keeps a 12 ps margin, and the ECO holds 2 ps at both
+  corners by moving the leaf clock buffer of a thin endpoint to SLVT
+  (run8: +0.0 ps to +2.7 ps at FF on the envelope capture macro's write
+  data, runs/run8.rst).
+- The rtl check (runs/closure_rtl.rst): three configurations and two
+  signoff versions leave the same 518 registers, so it stays a `tool:`
+  row.
 - Outline: the die is frozen at 249.48 x 166.32 um (1.5:1, 41,493.5 um2)
   in the floorplan stage (doc/integration.rst, section 1).
 - Legalization runs without the register-file fence, which stopped on a
@@ -108,23 +108,24 @@ and each with a trial before the run:
 
 Open, and not signed off:
 
-- run7 carried the first round of these fixes (runs/run7.rst). Its
-  misses led to four more fixes, none of them carried by a run yet: a
-  global-route hold margin of 12 ps for the hold miss of -1.0 ps at FF on
-  TABLE_A's write data; a BUFx4 next to the driver of each net still over
-  the slew limit after the closing repair, for the 10 slew pins at SS;
-  gate balancing measured at both corners, for the clk skew of 83.2 ps
-  at SS (project limit 60 ps); and the utilization negative run's
-  message. No `make signoff` from a clean checkout has run yet with them.
-- signoff's rtl check reports 518 registers of the scan-inserted netlist
-  as differing, with either hold configuration, but passes on the
-  synthesized netlist and on the same scan database with the SE pins tied
-  low, while equiv proves the final netlist equal to the synthesized one.
-  It is a `tool:` row in signoff/pending; `make rtl-synthesized`, part of
-  `make signoff`, runs the check on the synthesized netlist in its place.
-- Hold repair still adds 5,605 buffers (run7), most on scan links
-  between registers on different clock leaves (no link inside one leaf
-  needed one); ordering each chain by clock leaf has not been tried.
+- signoff's rtl check reports 518 registers of the final netlist as
+  differing from the RTL in run6, run7 and run8, with `scan_en` held, with
+  the scan flops' SE pins held as `signoff help logic` documents, and with
+  every SE pin held. It passes on the synthesized netlist, and equiv proves
+  the final netlist equal to the synthesized one, so the final netlist
+  equals the RTL by the two proofs together. It is a `tool:` row in
+  signoff/pending; `make rtl-synthesized`, part of `make signoff`, runs the
+  check on the synthesized netlist in its place.
+- Hold margins are thin: +2.7 ps at FF on one macro write-data pin, and
+  +7.7 ps at TT and +7.8 ps at SS from the scan input `scan_in[3]`. A top
+  level that reads hold inside the block a few picoseconds worse than the
+  block alone would need its own margin there.
+- The worst slew at SS is 317.7 ps on a register-file read net, against
+  the 320 ps limit.
+- Hold repair adds about 6,000 buffers (5,581 in the tree stage and 423
+  at global route in run8), most on scan links between registers on
+  different clock leaves; ordering each chain by clock leaf has not been
+  tried.
 - The design is about twice the planned cell count (runs/lanes.rst).
 - With the model's multitone reference, the envelope-delay loop does not
   converge at any programmable step. At the top step (`mu_d = 32767`) it
@@ -163,19 +164,20 @@ tests, `signoff run --only lock,design,bench`, `--only mutants` and
 `--only coverage`, the four-state X check and its negative run, the flow
 through global placement and legalization, the floorplan and scan check
 with its negative run, and `signoff run --early` on the legal database.
-It took 20 minutes from a clean clone with an empty HOME (THREADS=4,
-commit cb3329f), and 27 minutes on bd6038f with a flow run alongside.
+It took 21 minutes from a clean clone with an empty HOME (THREADS=4,
+commit afbfc5b) with a sign-off run alongside.
 
 `make signoff` builds the flow through routing, the ECO, fill, GDS and the
-hand-off views, then runs `signoff run` and the own checks
+hand-off views, then runs `signoff run` and, beside it, the own checks
 (`scripts/signoff_all.sh`): scan shift, clock tree, utilization, routed
 register-file slack, the X check and the views read-back, each with its
-negative run, and `make rtl-synthesized`. The flow runs at 12 threads,
-pinned in flow/settings.tcl. In run7 the stages from synthesis to GDS
-took 2.6 hours (global routing with its repair 54 minutes, detailed
-routing 51, the ECO 8), the views 17 minutes and the sign-off run 37
-minutes, with the views alongside; run6 took 4.8 hours of stages at 8
-threads (runs/run7.rst, runs/run6_clean.rst).
+negative run, and `make rtl-synthesized`. `SIGNOFF_RECORD=1` renews
+runs/signoff.csv and `SIGNOFF_RELEASE=1` applies the release bars. The
+flow runs at 12 threads, pinned in flow/settings.tcl. In run8 the stages
+from synthesis to GDS took 2.3 hours (global routing with its repair 46
+minutes, detailed routing 47, the ECO 7), the views 13 minutes, and the
+sign-off run with the own checks beside it 51 minutes, 3.4 hours in all
+(runs/run8.rst).
 
 ## Hand-off views
 
@@ -198,10 +200,31 @@ section 11.
 
 ## Release
 
-No release has been made. Release 1.0 is to be cut from the commit whose
-clean-checkout `make signoff` gives `SIGNOFF PASS` with every own script
-passing and `signoff run signoff/texel_eta.toml --release` passing; its
-run, commit and known limitations will be recorded here and in runs/.
+Release 1.0 is cut from run8 (runs/run8.rst) and tagged `release-1.0`.
+**It is not signed off.** Its design, constraints and flow are those of
+commit afbfc5b; the later commits up to the tag change only documents,
+run records, a comment in scripts/signoff_all.sh, signoff/pending and
+runs/signoff.csv. run8 built every hand-off view from its final database
+and read each one back, and every own script passed. On that database,
+with the pending list of the tag, `signoff run signoff/texel_eta.toml`
+gives `SIGNOFF OPEN` (28 checks pass, rtl open), and `signoff run
+signoff/texel_eta.toml --release` gives `SIGNOFF FAIL`, because the
+release bars fail on the open rtl row.
+
+Known limitations of release 1.0:
+
+- signoff's rtl check on the final netlist is open (a `tool:` row); the
+  final netlist equals the RTL only through equiv and the rtl check on
+  the synthesized netlist together.
+- Hold margins are +2.7 ps at FF and +7.7 ps at TT, and the worst slew
+  at SS is 317.7 ps against 320 ps. A top level that times hold inside
+  an instance a few picoseconds worse than the block alone must add its
+  own margin (doc/integration.rst, section 6).
+- Timing through the macros, the macro power and the IR drop rest on the
+  macros' typical-only views and are estimates.
+- The envelope-delay loop does not converge with a multitone reference at
+  any programmable step (section Status).
+- The block has about 119,000 placed cells, twice the planned count.
 
 ## Layout of the repository
 
