@@ -286,6 +286,18 @@ clock-tree-report:
 clock-tree-report-negative:
 	@$(call expect_failure,clock_tree_report,tests/cases/clock_tree_damage.tcl,timed,"port net" "skew")
 
+# Hold buffer classes and scan links of any database from the tree stage
+# on, given as CHECK_ODB
+.PHONY: hold-buffers hold-buffers-negative
+hold-buffers hold-buffers-negative: ROUTED_ODB = $(CHECK_ODB)
+
+hold-buffers:
+	@$(call routed_run,hold_buffers)
+
+# An open scan-in pin and a buffer on a scan link swapped to an inverter
+hold-buffers-negative:
+	@$(call expect_failure,hold_buffers,tests/cases/hold_buffers_damage.tcl,,"is unconnected" "driven by INV")
+
 utilization:
 	@$(call routed_run,utilization)
 
