@@ -87,6 +87,39 @@ set regfile [module_registers lane_regfile]
 set lanes   [module_registers mac_lane]
 puts "register file: [llength $regfile] registers, lanes: [llength $lanes] registers"
 
+proc data_inputs {cells} {
+    set pins {}
+    foreach cell $cells {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] eq "D"} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+# Operand registers of every lane
+set operands {}
+foreach cell $lanes {
+    if {[regexp {/operand_[ab]\[[0-9]+\]} [get_full_name $cell]]} {
+        lappend operands $cell
+    }
+}
+puts "lane operand registers: [llength $operands]"
+
+# Read and write endpoints
+set endpoint_groups [list \
+    "register file to lanes" [data_inputs $operands] \
+    "lanes to register file" [data_inputs $regfile]]
+foreach {label endpoints} $endpoint_groups {
+    puts [format "%-22s %4d endpoints" $label [llength $endpoints]]
+    if {![llength $endpoints]} {
+        puts "FAIL: $label has no endpoint"
+        incr failures
+    }
+}
+
 # A damage is applied to the timed design, so that it can take its
 # target from a path
 if {[info exists ::env(CHECK_DAMAGE)]} {
@@ -111,23 +144,45 @@ if {$share > $slvt_share_max} {
 # ------------------------------------------------------------------
 
 foreach corner {slow fast} {
-    foreach {label from to} [list "register file to lanes" $regfile $lanes "lanes to register file" $lanes $regfile] {
-        set paths [find_timing_paths -from $from -to $to -path_delay max -corner $corner -group_path_count 1]
+    set worst {}
+    foreach {label endpoints} $endpoint_groups {
+        if {![llength $endpoints]} continue
+        set paths [find_timing_paths -to $endpoints -path_delay max -corner $corner -group_path_count 1]
         if {![llength $paths]} {
             puts "FAIL: no timed path from $label at $corner"
             incr failures
             continue
         }
-        set path_end [lindex $paths 0]
+
+        set path_end {}
+        foreach path $paths {
+            if {$path_end eq "" || [$path slack] < [$path_end slack]} {
+                set path_end $path
+            }
+        }
         set slack [sta::time_sta_ui [$path_end slack]]
         set pins [[$path_end path] pins]
-        set start [lsearch -inline -glob [lmap pin [lreverse $pins] {get_full_name $pin}] {*$_*/CLK}]
+        set start [get_full_name [lindex $pins 0]]
+        foreach pin [lreverse $pins] {
+            set name [get_full_name $pin]
+            if {[regexp {^(.*)/CLK$} $name -> cell] && [dict exists $registers $cell]} {
+                set start $name
+                break
+            }
+        }
         puts [format "%-22s %-4s setup slack %7.1f ps, %d pins, %s -> %s" $label $corner $slack \
             [llength $pins] $start [get_full_name [$path_end pin]]]
-        if {$label eq "register file to lanes" && $slack < 0} {
-            puts "FAIL: register file to lanes has negative slack at $corner"
+
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        if {$slack < 0} {
+            puts "FAIL: $label has negative slack at $corner"
             incr failures
         }
+    }
+    if {$worst ne ""} {
+        puts [format "%-22s %-4s setup slack %7.1f ps" "worst" $corner $worst]
     }
 }
 

@@ -59,7 +59,7 @@ on the macros' typical-only views and are estimates.
 | Synthesized cells | at most 150,000 (signoff size) | 108,745 | signoff size |
 | Starting utilization | 52% | 52.0% | scripts/utilization.tcl |
 | SLVT share | at most 32% | 2.6% (3,118 of 118,713) | scripts/regfile_lane_slack.tcl |
-| Register file to lanes, setup slack | positive at SS and FF | +251.2 ps SS, +564.9 ps FF | scripts/regfile_lane_slack.tcl |
+| Register-file read and write cycles, setup slack | positive at SS and FF | +36.4 ps SS, +431.4 ps FF from run8's final database and SPEF, over every path into the lane operand registers (from storage, read address or bypass select) and from lane results into storage | scripts/regfile_lane_slack.tcl |
 | Clock skew over registers, clk | project limit 60 ps | 53.1 ps SS, 29.3 ps FF | scripts/clock_tree_report.tcl |
 | Utilization after routing | region density at most 0.75 | 57.3% core, region 0.619 | scripts/utilization.tcl |
 | Scan chains | every flop, shift without error | 9 chains pass on the final netlist | scripts/scan_shift.py |
