@@ -143,7 +143,7 @@ export VIEWS_DIR
 views: gds
 	@mkdir -p $(VIEWS_DIR)/logs
 	@ln -sfn $(abspath $(FLOW_DIR)/final.gds) $(VIEWS_DIR)/texel_eta.gds
-	@for task in slow typical fast func shift; do \
+	@for task in slow typical fast func shift scan; do \
 	    echo "views: $$task"; \
 	    VIEW_TASK=$$task $(RUN_OPENROAD) flow/views.tcl > $(VIEWS_DIR)/logs/views_$$task.log 2>&1 || \
 	    { echo "views: $$task failed, see $(VIEWS_DIR)/logs/views_$$task.log"; exit 1; }; \
@@ -244,15 +244,18 @@ xcheck-negative:
 	bash scripts/xcheck.sh --negative
 
 SCAN_ODB     ?= $(FLOW_DIR)/final.odb
+SCAN_VIEW    ?= $(VIEWS_DIR)/texel_eta.scandef
 
 .PHONY: scan-shift scan-shift-negative
 
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py $(SCAN_ODB)
+	$(PYTHON) scripts/scan_shift.py --view $(SCAN_VIEW) $(SCAN_ODB)
 
-# A netlist copy with two SI nets swapped, which must fail
+# A netlist copy with two SI nets swapped and a chain view copy with two
+# flops swapped, each of which must fail
 scan-shift-negative:
-	$(PYTHON) scripts/scan_shift.py --negative $(SCAN_ODB)
+	$(PYTHON) scripts/scan_shift.py --negative --view $(SCAN_VIEW) \
+	    --view-damage tests/cases/scan_view_damage.sh $(SCAN_ODB)
 
 # Layout checks on the routed database. Without its SPEF the timed ones
 # run on estimated parasitics and say so.

@@ -10,8 +10,8 @@ if {[info exists ::env(THREADS)]} {
 }
 
 set task $::env(VIEW_TASK)
-if {$task ni {slow typical fast func shift}} {
-    error "views: VIEW_TASK must be a corner (slow, typical, fast) or a mode (func, shift)"
+if {$task ni {slow typical fast func shift scan}} {
+    error "views: VIEW_TASK must be a corner (slow, typical, fast), a mode (func, shift) or scan"
 }
 set views_dir [file normalize [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : [file join $build_dir views]}]]
 file mkdir $views_dir
@@ -48,6 +48,132 @@ if {$task in {func shift}} {
     read_sdc [file join $project_dir constraints texel_eta_$task.sdc]
     write_sdc -no_timestamp [file join $views_dir texel_eta_$task.sdc]
     puts "views: mode $task written"
+    exit
+}
+
+# ------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------
+
+# The scan loads of a net, through the buffers that repair put on it
+proc scan_loads {net} {
+    set found {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend pending $output }
+            }
+        }
+    }
+    return $found
+}
+
+# Written as a DEF SCANCHAINS section, one ORDERED list a chain, under the
+# component names of the final DEF. The partition is the chain's clock.
+if {$task eq "scan"} {
+    read_db [file join $build_dir final.odb]
+    set block [ord::get_db_block]
+
+    set chain_count [expr {$clk_chains + $ring_chains}]
+    if {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+        error "views: port scan_in\[$chain_count\] is beyond the $chain_count chains of the settings"
+    }
+
+    set chains {}
+    set chained {}
+    set flop_total 0
+    for {set index 0} {$index < $chain_count} {incr index} {
+        set scan_in [$block findBTerm "scan_in\[$index\]"]
+        if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+            error "views: chain $index has no connected scan_in port"
+        }
+        set net [$scan_in getNet]
+        set flops {}
+        set clock ""
+        set scan_out ""
+        while 1 {
+            set loads [scan_loads $net]
+            if {[llength $loads] != 1} {
+                error "views: chain $index branches or breaks after [expr {[llength $flops] ? [[lindex $flops end] getName] : "scan_in\[$index\]"}] with [llength $loads] scan loads"
+            }
+            lassign [lindex $loads 0] kind object
+            if {$kind eq "port"} {
+                set scan_out $object
+                break
+            }
+            if {[dict exists $chained $object]} {
+                error "views: [$object getName] is reached twice, again from chain $index"
+            }
+            dict set chained $object $index
+            set root [clock_root $object]
+            if {$clock eq ""} {
+                set clock $root
+            } elseif {$root ne $clock} {
+                error "views: chain $index mixes $clock and $root at [$object getName]"
+            }
+            lappend flops $object
+            set net [[$object findITerm QN] getNet]
+            if {$net eq "NULL"} {
+                error "views: [$object getName] in chain $index has no QN net"
+            }
+        }
+        if {$scan_out ne "scan_out\[$index\]"} {
+            error "views: chain $index ends on $scan_out"
+        }
+        if {[llength $flops] < 2} {
+            error "views: chain $index holds [llength $flops] flops"
+        }
+        lappend chains [list $index $clock $flops]
+        incr flop_total [llength $flops]
+        puts [format "chain %d: %d flops on %s" $index [llength $flops] $clock]
+    }
+
+    set scan_flops 0
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+    }
+    if {$scan_flops != $flop_total} {
+        error "views: the chains hold $flop_total of $scan_flops scan flops"
+    }
+
+    set file [file join $views_dir texel_eta.scandef]
+    set stream [open $file w]
+    puts $stream "VERSION 5.8 ;"
+    puts $stream "DIVIDERCHAR \"/\" ;"
+    puts $stream "BUSBITCHARS \"\[\]\" ;"
+    puts $stream "DESIGN [$block getName] ;"
+    puts $stream ""
+    puts $stream "SCANCHAINS $chain_count ;"
+    foreach chain $chains {
+        lassign $chain index clock flops
+        puts $stream "  - chain$index"
+        puts $stream "    + PARTITION $clock MAXBITS [llength $flops]"
+        puts $stream "    + START PIN scan_in\[$index\]"
+        puts $stream "    + ORDERED"
+        foreach inst $flops {
+            puts $stream "      [$inst getName] ( IN SI ) ( OUT QN )"
+        }
+        puts $stream "    + STOP PIN scan_out\[$index\] ;"
+    }
+    puts $stream "END SCANCHAINS"
+    puts $stream ""
+    puts $stream "END DESIGN"
+    close $stream
+    puts "views: $chain_count scan chains of $flop_total flops written to $file"
     exit
 }
 

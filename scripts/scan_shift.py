@@ -22,6 +22,8 @@ RUN_SECONDS = int(os.environ.get("SCAN_SECONDS", "900"))
 
 INSTANCE = re.compile(r"^ (\S+) (\\\S+ |\S+) +\((.*?)\);\n", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+ASSIGN = re.compile(r"^ assign (\\\S+ |[^\s;]+) = (\\\S+ |[^\s;]+) ?;", re.M)
+SCAN_OUT = re.compile(r"scan_out\[\d+\]")
 
 
 class CheckError(Exception):
@@ -70,6 +72,209 @@ def write_netlist(database, folder):
     if len(expected) != 9:
         raise CheckError(f"{chains} lists {len(expected)} chains, the ports carry 9")
     return netlist, expected
+
+
+# ------------------------------------------------------------------
+# Chains of the netlist
+# ------------------------------------------------------------------
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+# Each chain is followed from scan_in through SI and QN to scan_out.
+# Hold repair puts buffers on the scan nets, so the search passes through
+# buffers and inverters.
+def trace_chains(netlist, count):
+    text = netlist.read_text()
+    loads = {}
+    outputs = {}
+    for match in INSTANCE.finditer(text):
+        cell = match.group(1)
+        name = match.group(2).strip()
+        pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
+        if cell.startswith("SDFH"):
+            loads.setdefault(pins.get("SI"), []).append(("flop", name))
+            outputs[name] = pins.get("QN")
+        elif re.match(r"(BUF|INV|HB)", cell):
+            loads.setdefault(pins.get("A"), []).append(("buffer", name))
+            outputs[name] = pins.get("Y")
+    for match in ASSIGN.finditer(text):
+        port = match.group(1).strip()
+        if SCAN_OUT.fullmatch(port):
+            loads.setdefault(match.group(2).strip(), []).append(("port", port))
+
+    def scan_loads(net):
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            if SCAN_OUT.fullmatch(net):
+                found.append(("port", net))
+            for kind, name in loads.get(net, ()):
+                if kind == "buffer":
+                    pending.append(outputs[name])
+                else:
+                    found.append((kind, name))
+        return found
+
+    chains = []
+    reached = set()
+    for index in range(count):
+        net = f"scan_in[{index}]"
+        flops = []
+        while True:
+            found = scan_loads(net)
+            if len(found) != 1:
+                after = plain(flops[-1]) if flops else f"scan_in[{index}]"
+                raise CheckError(f"chain {index} of {netlist} has {len(found)} scan loads after {after}")
+            kind, name = found[0]
+            if kind == "port":
+                break
+            if name in reached:
+                raise CheckError(f"{plain(name)} is reached twice in {netlist}, again from chain {index}")
+            reached.add(name)
+            flops.append(name)
+            net = outputs[name]
+        chains.append((f"scan_in[{index}]", name, [plain(flop) for flop in flops]))
+    return chains
+
+
+# ------------------------------------------------------------------
+# Chain view
+# ------------------------------------------------------------------
+
+# The view is the DEF SCANCHAINS file that flow/views.tcl writes. Anything
+# outside that form is refused rather than skipped.
+def read_view(path):
+    if not path.is_file():
+        raise CheckError(f"no scan chain view {path}")
+    tokens = []
+    for line_number, line in enumerate(path.read_text().splitlines(), 1):
+        tokens += [(token, line_number) for token in line.split("#", 1)[0].split()]
+    position = 0
+
+    def peek():
+        return tokens[position][0] if position < len(tokens) else None
+
+    def take(*wanted):
+        nonlocal position
+        if position >= len(tokens):
+            raise CheckError(f"{path} ends early")
+        token, line_number = tokens[position]
+        if wanted and token not in wanted:
+            raise CheckError(f"unparsed {token!r} at line {line_number} of {path}, expected {' or '.join(wanted)}")
+        position += 1
+        return token
+
+    def number():
+        token = take()
+        if not token.isdigit():
+            raise CheckError(f"unparsed {token!r} at line {tokens[position - 1][1]} of {path}, expected a count")
+        return int(token)
+
+    for keyword, value in (("VERSION", None), ("DIVIDERCHAR", '"/"'), ("BUSBITCHARS", '"[]"'), ("DESIGN", "texel_eta")):
+        take(keyword)
+        take(*([value] if value else []))
+        take(";")
+    take("SCANCHAINS")
+    count = number()
+    take(";")
+
+    chains = []
+    while take("-", "END") == "-":
+        chain = {"name": take(), "flops": []}
+        while take("+", ";") == "+":
+            keyword = take("PARTITION", "START", "STOP", "ORDERED")
+            if keyword in chain:
+                raise CheckError(f"{keyword} is given twice in chain {chain['name']} of {path}, line {tokens[position - 1][1]}")
+            if keyword == "PARTITION":
+                chain[keyword] = take()
+                if peek() == "MAXBITS":
+                    take()
+                    chain["MAXBITS"] = number()
+            elif keyword in ("START", "STOP"):
+                take("PIN")
+                chain[keyword] = take()
+            else:
+                chain[keyword] = True
+                while peek() not in ("+", ";", None):
+                    name = re.sub(r"\\(.)", r"\1", take())
+                    take("(")
+                    take("IN")
+                    scan_in = take()
+                    take(")")
+                    take("(")
+                    take("OUT")
+                    scan_out = take()
+                    take(")")
+                    chain["flops"].append((name, scan_in, scan_out))
+        missing = {"PARTITION", "MAXBITS", "START", "STOP", "ORDERED"} - set(chain)
+        if missing:
+            raise CheckError(f"chain {chain['name']} of {path} has no {', '.join(sorted(missing))}")
+        chains.append(chain)
+    take("SCANCHAINS")
+    take("END")
+    take("DESIGN")
+    if position != len(tokens):
+        raise CheckError(f"unparsed {tokens[position][0]!r} at line {tokens[position][1]} of {path}")
+    if count != len(chains):
+        raise CheckError(f"{path} announces {count} chains and holds {len(chains)}")
+    return chains
+
+
+# Every difference is printed. The result maps each failing chain of the
+# netlist to its messages, with None for the view as a whole.
+def compare_view(path, traced, expected):
+    view = read_view(path)
+    failures = {}
+    if len(view) != len(traced):
+        failures.setdefault(None, []).append(f"{len(view)} chains, the netlist has {len(traced)}")
+    by_port = {}
+    for chain in view:
+        if chain["START"] in by_port:
+            failures.setdefault(None, []).append(f"two chains start at {chain['START']}")
+        by_port[chain["START"]] = chain
+
+    for index, (scan_in, scan_out, flops) in enumerate(traced):
+        chain = by_port.get(scan_in)
+        if chain is None:
+            failures.setdefault(index, []).append(f"no chain starts at {scan_in}")
+            continue
+        clock = expected[index][0]
+        names = [name for name, _, _ in chain["flops"]]
+        pins = {(scan_in_pin, scan_out_pin) for _, scan_in_pin, scan_out_pin in chain["flops"]}
+        differing = [place for place, (listed, found) in enumerate(zip(names, flops)) if listed != found]
+        messages = []
+        if chain["STOP"] != scan_out:
+            messages.append(f"stops at {chain['STOP']}, the netlist at {scan_out}")
+        if chain["PARTITION"] != clock:
+            messages.append(f"is on {chain['PARTITION']}, the netlist on {clock}")
+        if chain["MAXBITS"] != len(names):
+            messages.append(f"gives MAXBITS {chain['MAXBITS']} and lists {len(names)} flops")
+        if len(names) != len(flops):
+            messages.append(f"lists {len(names)} flops, the netlist has {len(flops)}")
+        if pins != {("SI", "QN")}:
+            messages.append(f"names the pins {sorted(pins)}, the flops shift from SI to QN")
+        if differing:
+            first = differing[0]
+            messages.append(f"order differs at {len(differing)} places, first at flop {first + 1} "
+                            f"(view {names[first]}, netlist {flops[first]})")
+        if messages:
+            failures[index] = [f"{chain['name']} {message}" for message in messages]
+
+    for index, messages in failures.items():
+        label = "view" if index is None else f"view chain {index}"
+        for message in messages:
+            print(f"SCAN FAIL: {label}: {message}")
+    if not failures:
+        lengths = " ".join(str(len(flops)) for _, _, flops in traced)
+        print(f"scan-shift: {path.name} matches the {len(traced)} chains of the netlist ({lengths})")
+    return failures
 
 
 # ------------------------------------------------------------------
@@ -254,10 +459,15 @@ def simulate(netlist, expected, folder, models):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database", nargs="?", default=str(PROJECT / "build" / "texel_eta" / "final.odb"))
+    parser.add_argument("--view")
     parser.add_argument("--negative", action="store_true")
+    parser.add_argument("--view-damage")
     arguments = parser.parse_args()
+    if arguments.negative and not arguments.view_damage:
+        parser.error("--negative needs --view-damage")
 
     database = Path(arguments.database).absolute()
+    view = Path(arguments.view or database.parent / "views" / "texel_eta.scandef").absolute()
     started = time.time()
     folder = Path(os.environ.get("SCAN_DIR", PROJECT / "build" / "scan")) / database.stem
 
@@ -267,19 +477,41 @@ def main():
                 raise CheckError(f"{tool} is not installed")
         if not database.is_file():
             raise CheckError(f"no database {database}")
+        if not view.is_file():
+            raise CheckError(f"no scan chain view {view}")
         folder.mkdir(parents=True, exist_ok=True)
 
         netlist, expected = write_netlist(database, folder)
         print("scan-shift: expected chain lengths " + " ".join(str(length) for _, length in expected))
+        traced = trace_chains(netlist, len(expected))
+        view_failures = compare_view(view, traced, expected)
         models = write_models(netlist, folder)
 
         if not arguments.negative:
             passed, _ = simulate(netlist, expected, folder, models)
+            if view_failures:
+                print("SCAN FAIL: the chain view does not match the netlist")
             print(f"scan-shift: {time.time() - started:.0f} s in all")
-            return 0 if passed else 1
+            return 0 if passed and not view_failures else 1
 
         broken = folder / "negative"
         broken.mkdir(exist_ok=True)
+        if view_failures:
+            print("scan-shift-negative: the view fails before any damage")
+            return 1
+        damaged = broken / view.name
+        shutil.copyfile(view, damaged)
+        run(["bash", arguments.view_damage, str(damaged)], broken / "view_damage.log")
+        print((broken / "view_damage.log").read_text().strip())
+        view_failures = compare_view(damaged, traced, expected)
+        if not view_failures:
+            print("scan-shift-negative: the damaged view passed, the check missed it")
+            return 1
+        if None in view_failures or len(view_failures) != 1:
+            print(f"scan-shift-negative: {len(view_failures)} chains of the damaged view failed, expected one")
+            return 1
+        print("scan-shift-negative: the damaged view failed as it should")
+
         copy = broken / "texel_eta.v"
         break_chain(netlist, copy)
         passed, failed = simulate(copy, expected, broken, models)
