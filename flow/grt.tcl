@@ -133,7 +133,9 @@ step_done "design repair"
 
 repair_timing -setup -setup_margin $route_setup_margin
 step_done "setup repair"
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_delay_cells
 step_done "hold repair"
 global_route -start_incremental
 detailed_placement

@@ -25,6 +25,11 @@ set cts_wire_layer      M5
 set macro_clock_pin     clk
 set cts_balance_buffer  BUFx2_ASAP7_75t_L
 
+# A macro's own clock buffer and the wire to it from a tree net took 30 to
+# 43 ps at FF on run8's placement, with the macro's 25 fF clock pin
+set cts_macro_buffer    BUFx6f_ASAP7_75t_L
+set macro_buffer_delay  30.0
+
 # ------------------------------------------------------------------
 # Repair after the tree
 # ------------------------------------------------------------------
@@ -32,6 +37,11 @@ set cts_balance_buffer  BUFx2_ASAP7_75t_L
 set cts_setup_margin    10
 set cts_hold_margin     12
 set hold_buffer_percent 10
+
+# The platform bars every *xp* cell, the HB delay cells among them, so
+# hold repair strung BUFx2 cells of about 13 ps at FF (6,004 in run8).
+# Hold repair alone may take the LVT delay cells.
+set hold_delay_cells    {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ------------------------------------------------------------------
 # Routing

@@ -8,7 +8,7 @@
 # ------------------------------------------------------------------
 
 set design_name        texel_eta
-set thread_count       12
+set thread_count       [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 12}]
 set site_name          asap7sc7p5t
 set vt_list            [expr {[info exists ::env(VT_LIST)] ? $::env(VT_LIST) : "LVT"}]
 set slvt_share_max     0.32

@@ -42,6 +42,10 @@ for target in scan-shift scan-shift-negative clock-tree-report clock-tree-report
               xcheck xcheck-negative views-readback views-readback-negative rtl-synthesized; do
     run_check "$target" make --no-print-directory THREADS="$check_threads" "$target"
 done
+for target in hold-buffers hold-buffers-negative; do
+    run_check "$target" make --no-print-directory THREADS="$check_threads" "$target" \
+        CHECK_ODB="${FLOW_DIR:-build/texel_eta}/final.odb"
+done
 if wait "$signoff_pid"; then
     results+=("PASS")
 else
