@@ -57,9 +57,14 @@ proc electrical_misses {} {
 # inside a block a few ps worse than the block alone
 set eco_hold_margin 2.0
 
+# Setup is held to the block's 20 ps target at SS. run9's routed database
+# read +13.5 ps on one register-file read into a lane operand register,
+# 14.7 ps below the next path.
+set eco_setup_margin 20.0
+
 proc is_clean {} {
-    global eco_hold_margin
-    return [expr {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= $eco_hold_margin \
+    global eco_hold_margin eco_setup_margin
+    return [expr {[sta::worst_slack -max] >= $eco_setup_margin && [sta::worst_slack -min] >= $eco_hold_margin \
                       && [electrical_misses] == 0}]
 }
 
@@ -83,9 +88,9 @@ set before [master_names]
 # block at the pace of the first route (run6 ECO: 39 min) and moved the
 # register-file reads by 35 ps. Misses that swaps cannot close are left
 # for sign-off to report, and their cause is fixed before routing.
-vt_round $before
+vt_round $before $eco_setup_margin
 if {[sta::worst_slack -min] < $eco_hold_margin} {
-    puts "eco: [swap_hold_leaves $eco_hold_margin 5] leaf clock buffers swapped to SLVT for hold"
+    puts "eco: [swap_hold_leaves $eco_hold_margin 5 $eco_setup_margin] leaf clock buffers swapped to SLVT for hold"
     vt_round_check $before
 }
 report_slack "after Vt swaps"
@@ -97,7 +102,7 @@ foreach corner {slow fast} {
 if {[is_clean]} {
     puts "eco: closed by Vt swaps"
 } else {
-    puts [format "eco: misses remain after Vt swaps (hold margin %.1f ps)" $eco_hold_margin]
+    puts [format "eco: misses remain after Vt swaps (setup margin %.1f ps, hold margin %.1f ps)" $eco_setup_margin $eco_hold_margin]
 }
 
 require_supplies

@@ -40,16 +40,16 @@ proc master_names {} {
     return $names
 }
 
-# Setup: the data cells of each failing path go to SLVT, the worst paths
-# first, until no path fails or none has an LVT cell left.
+# Setup: the data cells of each path under the margin go to SLVT, the
+# worst paths first, until none is under it or none has an LVT cell left.
 # (repair_timing -sequence vt_swap stopped with a segmentation fault on
 # run4's routed database with extracted parasitics.)
-proc swap_failing_paths {max_rounds} {
+proc swap_failing_paths {max_rounds {margin 0.0}} {
     set swapped 0
-    for {set round 1} {$round <= $max_rounds && [sta::worst_slack -max] < 0} {incr round} {
+    for {set round 1} {$round <= $max_rounds && [sta::worst_slack -max] < $margin} {incr round} {
         set count 0
         foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
-                              -endpoint_path_count 1 -slack_max 0] {
+                              -endpoint_path_count 1 -slack_max $margin] {
             set end_inst [[sta::sta_to_db_pin [$path_end pin]] getInst]
             # Pins run from the endpoint back; the launch clock pin ends the data part
             foreach pin [[$path_end path] pins] {
@@ -109,9 +109,9 @@ proc swap_electrical_drivers {} {
 
 # One round of swaps, setup paths first; every change must be a Vt twin
 # of the master in before
-proc vt_round {before} {
-    if {[sta::worst_slack -max] < 0} {
-        puts "eco: [swap_failing_paths 10] cells on failing paths swapped to SLVT"
+proc vt_round {before {setup_margin 0.0}} {
+    if {[sta::worst_slack -max] < $setup_margin} {
+        puts "eco: [swap_failing_paths 10 $setup_margin] cells on paths under the setup margin swapped to SLVT"
     }
     puts "eco: [swap_electrical_drivers] drivers of slew or capacitance misses swapped to SLVT"
     vt_round_check $before
@@ -163,7 +163,7 @@ proc capture_leaf_driver {endpoint_pin} {
     return NULL
 }
 
-proc swap_hold_leaves {margin max_rounds} {
+proc swap_hold_leaves {margin max_rounds {setup_floor 0.0}} {
     set tried {}
     set swapped 0
     for {set round 1} {$round <= $max_rounds && [worst_hold] < $margin} {incr round} {
@@ -183,7 +183,7 @@ proc swap_hold_leaves {margin max_rounds} {
             set hold_after  [worst_hold]
             set setup_after [worst_setup]
             set misses_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-            if {$hold_after > $hold_before && $setup_after >= min($setup_before, 0.0) \
+            if {$hold_after > $hold_before && $setup_after >= min($setup_before, $setup_floor) \
                     && $misses_after <= $misses_before} {
                 puts [format "eco: hold leaf %s to SLVT: hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
                           [$driver getName] $hold_before $hold_after $setup_before $setup_after]
