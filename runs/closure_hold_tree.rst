@@ -149,3 +149,116 @@ Hold WNS, SS and FF (signoff)     +2.6, -1.0 ps     +7.8, +2.7 ps
 The FF hold of run8 needed the ECO's leaf-buffer step (routed +0.0 ps,
 runs/run8.rst, section 3).
 
+
+7 Hold-buffer recovery
+======================
+
+Hold repair in run8 placed 6,004 buffers (5,581 in the tree stage and 423
+at global route), 5% of the cells. ``make hold-buffers`` classes them by
+the pins that they finally drive, tracing forward through other hold
+buffers, and classes every scan link by the leaf clock nets of its two
+flops:
+
+================================  ================  ==================
+Class (run8)                      Tree stage        Final database
+================================  ================  ==================
+Scan-in pins only                 2,648             3,006
+Scan-in pin among others          736               762
+Macro pins                        937               941
+Flop data pins                    170               172
+Gate inputs                       1,090             1,123
+All                               5,581             6,004
+================================  ================  ==================
+
+Three causes were found, and each was fixed in ``flow/cts.tcl``.
+
+Scan links. The chains were stitched by location before the tree
+existed, so 8,073 of 11,131 links joined flops on different leaves, and
+every scan-in hold buffer sat on such a link. After the tree is built,
+each chain is now walked again: its first and last flops stay (so both
+ends stay near the south edge), a synchronizer's second stage stays right
+after its first, the leaves follow in the order of their mean position in
+the old chain, and inside a leaf the walk goes to the nearest flop not yet
+taken. Chain membership, lengths and clocks are unchanged.
+
+Macro pins. The seven macros were hung on the leaf nearest their clock
+pin. Measured on run8's tree database (placement parasitics), they were
+clocked 10 to 23 ps after the registers that launch their write data,
+which sit behind the gates of ``capture`` and ``shaping_tables``, and
+the fakeram views ask for 50 ps of hold at every corner. The hold
+requirement comes from the macros' typical-only views, so these figures
+are estimates. The 25 fF clock pin also slows the leaf that it joins.
+Each macro now gets a BUFx6f of its own, fed from an earlier net of the
+ungated tree, which aims its clock 10 ps ahead of the mean write-data
+launch at FF. The move is bounded by the setup slack into the macro's
+inputs at SS (15 ps kept) and by the hold slack out of its read port at
+FF (15 ps kept), and undone if the measured arrival misses those bounds.
+The envelope capture macro does not move, because its read address from
+``sample_fetch`` has only 10.5 ps of setup slack at SS after the tree.
+
+Gate inputs and flop data pins. The worst hold path through each first
+hold buffer of run8's placement with the first two fixes (1,380 such
+buffers) was read. 911 of them lie on paths that end at a macro pin, ahead
+of the multiplexers that feed the write data, so most of the gate-input
+class is the macro class one gate earlier. 109 end at a register behind
+an input port (``ref_i``, ``ref_q``, ``fb_i``, ``fb_q``), whose minimum
+input delay is a locked port budget, and 76 at a register on another
+leaf, with capture-launch skews of -10 to +15 ps. Those have no cause in
+the tree or the placement that a further change would remove.
+
+Buffer cells. The platform bars every ``*xp*`` cell, the HB delay cells
+among them, so hold repair strung BUFx2 cells of about 13 ps at FF. Hold
+repair in the tree and global-route stages now may use the LVT HB cells;
+the resizer picks HB4xp67 for its delay per area.
+
+Each change was judged at the tree stage on run8's placed database, in
+the order below (8 threads; the trial with macros on other leaf nets ran
+at 6). Setup after repair is the tree stage's own figure at SS:
+
+=====================================  ==========  ==========  ==========  ==========  ==========
+Figure (tree stage, run8 placement)    run8        Scan order  + HB cells  + macros    + macro
+                                                                           on leaves   buffers
+=====================================  ==========  ==========  ==========  ==========  ==========
+Scan links inside one leaf             3,058       9,937       9,937       9,937       9,937
+Hold endpoints before repair           2,977       1,181       1,181       1,192       1,171
+Hold TNS before repair (FF)            -21.7 ns    -18.0 ns    -18.0 ns    -26.4 ns    -14.3 ns
+Hold buffers                           5,581       3,273       1,460       1,680       1,297
+Setup WNS after repair, SS             +9.3 ps     +9.3 ps     +9.3 ps     +9.3 ps     +9.3 ps
+Hold WNS after repair, FF              +9.7 ps     +10.1 ps    n/a         +10.1 ps    +8.4 ps
+Placed cells                           116,552     114,257     112,444     112,664     112,286
+=====================================  ==========  ==========  ==========  ==========  ==========
+
+The first macro attempt moved each macro's pin onto another leaf net
+whose driver was early. The macros then came out 25 to 41 ps late, since
+the chosen drivers lay up to 50 um away and carried their own registers
+too, and hold TNS rose to -26.4 ns. It was replaced by the dedicated
+buffer. The HB trial's tree database was not kept, so its class counts
+and final hold are missing. With all three fixes the tree stage's 1,297
+hold buffers class as 277 scan-in only, 33 scan-in among others, 251
+macro (all on write data), 54 flop data and 682 gate inputs; 1,273 of
+them are HB4xp67.
+
+run9, the release run that carried all three fixes (runs/run9.rst), gave
+the counts below on its tree and final databases:
+
+================================  ==========  ==========  ==========  ==========
+Class                             run8 tree   run8 final  run9 tree   run9 final
+================================  ==========  ==========  ==========  ==========
+Scan-in pins only                 2,648       3,006       276         309
+Scan-in pin among others          736         762         28          32
+Macro pins                        937         941         212         212
+Flop data pins                    170         172         54          54
+Gate inputs                       1,090       1,123       526         561
+All                               5,581       6,004       1,096       1,168
+Scan links across leaves with     2,113       2,338       303         336
+hold buffers
+================================  ==========  ==========  ==========  ==========
+
+The remaining scan-in buffers sit on the 1,194 links that still join two
+leaves, where a leaf's flops are split between chains or a chain moves on
+to its next leaf. Counting every buffer of a chain that ends on a macro pin, the
+macro buffers of run9's final database all lie on the two macros that
+kept their leaf, 92 on the envelope capture macro and 120 on ``ref0``.
+The five macros on clock buffers of their own have none, against 260 to
+336 on each of the other capture macros and 20 and 25 on the tables in
+run8.

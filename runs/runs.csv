@@ -12,3 +12,5 @@ run7_grt,grt,15.6,0.0,187.6,7.7,0,n/a,118399,14888,14867.2,39715.9,0.5688,0.0251
 run7_final,final,27.4,0.0,196.2,-1.0,0,0,118399,14888,14867.2,39715.9,0.5688,0.0252
 run8_grt,grt,11.3,0.0,182.1,8.0,0,n/a,118713,15202,14893.2,39715.9,0.5695,0.0263
 run8_final,final,36.4,0.0,195.4,2.7,0,0,118713,15202,14893.2,39715.9,0.5695,0.0263
+run9_grt,grt,13.0,0.0,170.5,0.6,0,n/a,114089,10578,14599.1,39715.9,0.5621,0.0292
+run9_final,final,28.2,0.0,178.2,2.4,0,0,114089,10578,14599.1,39715.9,0.5621,0.0294
