@@ -46,8 +46,14 @@ for target in hold-buffers hold-buffers-negative; do
     run_check "$target" make --no-print-directory THREADS="$check_threads" "$target" \
         CHECK_ODB="${FLOW_DIR:-build/texel_eta}/final.odb"
 done
-if wait "$signoff_pid"; then
-    results+=("PASS")
+# The sign-off row gives the verdict word, since the command also exits
+# 0 on SIGNOFF OPEN
+wait "$signoff_pid"
+signoff_status=$?
+verdict=$(grep -h "^SIGNOFF " "$logs/signoff_signoff.log" | tail -1)
+verdict_word=$(awk '{print $2}' <<< "$verdict")
+if [[ $signoff_status -eq 0 && -n $verdict_word ]]; then
+    results+=("$verdict_word")
 else
     results+=("FAIL")
 fi
@@ -55,7 +61,6 @@ names+=("signoff")
 echo "=== signoff"
 tail -3 "$logs/signoff_signoff.log"
 
-verdict=$(grep -h "^SIGNOFF " "$logs/signoff_signoff.log" | tail -1)
 echo
 echo "sign-off: ${verdict:-no verdict}"
 failed=0
