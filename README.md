@@ -9,13 +9,14 @@ and feedback, and a fixed-schedule adaptation engine steps the two delay
 estimates and sixteen segment gains and rewrites the shadow table. It is one
 flat ASAP7 block with seven SRAM macros, clocked at 941 ps (1.0625 GHz).
 
-![texel_eta, run8 final layout: macros, the register-file region and the standard cells by unit](runs/layout_run8_floorplan.png)
+![texel_eta, run9 final layout: macros, the register-file region and the standard cells by unit](runs/layout_run9_floorplan.png)
 
-The picture shows the final layout of run8, the release run, on the frozen
+The picture shows the final layout of run9, the release run of release
+1.1, on the frozen
 outline (249.48 x 166.32 um), with the seven macros filled and named, the
 register-file region (`lane_cluster`) outlined and the standard cells
 shaded by unit (`make layout-picture`). Its routed wires on M2 to M7 are
-in [runs/layout_run8_routed.png](runs/layout_run8_routed.png).
+in [runs/layout_run9_routed.png](runs/layout_run9_routed.png).
 
 The specification is in [doc/specification.rst](doc/specification.rst),
 the ports and registers in [doc/interface.rst](doc/interface.rst), the
@@ -25,25 +26,25 @@ floorplan and integration notes for the top level in
 
 ## Targets and results
 
-The table gives each target against the figure of run8 (runs/run8.rst),
+The table gives each target against the figure of run9 (runs/run9.rst),
 a `make signoff` from a clean clone of main at 12 threads: stages to
-detailed routing from commit 2850c76, the ECO and everything after it
-from afbfc5b. **The block is not signed off.** Every sign-off check
+detailed routing from commit ec2f095, the ECO and everything after it
+from 1510305. **The block is not signed off.** Every sign-off check
 passes except rtl, which is a `tool:` row in signoff/pending, so the
 verdict is `SIGNOFF OPEN` and the release bars fail on that row (section
-Release). Timing through the macros, the macro power and the IR drop rest
-on the macros' typical-only views and are estimates.
+Releases). Timing through the macros, the macro power and the IR drop
+rest on the macros' typical-only views and are estimates.
 
-| Target | Limit | Measured in run8 | Source |
+| Target | Limit | Measured in run9 | Source |
 |---|---|---|---|
-| Setup at SS | 0 | +36.4 ps | signoff slack |
-| Setup at TT, FF | 0 | +162.1 ps, +195.2 ps | signoff slack |
-| Hold at SS, TT, FF | 0 | +7.8 ps, +7.7 ps, +2.7 ps | signoff slack |
-| Slew and capacitance | Liberty (320 ps, 23.04 fF) | no pin over at any corner or mode; worst 317.7 ps, 14.8 fF | signoff electrical |
-| Clock-pin slew at TT | 60 ps | 55.0 ps | signoff clocks |
-| Port-register skew | 47.05 ps (5% of the period) | 28.9 ps at SS | signoff clocks |
+| Setup at SS | 0 | +28.2 ps | signoff slack |
+| Setup at TT, FF | 0 | +132.6 ps, +176.6 ps (outputs; registers +159.5 ps, +192.6 ps) | signoff slack |
+| Hold at SS, TT, FF | 0 | +9.6 ps, +9.7 ps, +2.4 ps | signoff slack |
+| Slew and capacitance | Liberty (320 ps, 23.04 fF) | no pin over at any corner or mode; worst 311.8 ps, 15.8 fF | signoff electrical |
+| Clock-pin slew at TT | 60 ps | 48.8 ps | signoff clocks |
+| Port-register skew | 47.05 ps (5% of the period) | 27.1 ps at SS | signoff clocks |
 | Static IR drop | 3% a rail | VDD 0.72%, VSS 1.30% (estimate) | signoff ir |
-| Power | about 60 mW (grid sizing) | 58.05 mW, 37.93 mW of it in the macros (estimate) | signoff power |
+| Power | about 60 mW (grid sizing) | 57.9 mW (estimate), by group in doc/integration.rst, section 9 | signoff power |
 | DRC | no class beyond a stock block's | pass | signoff drc |
 | Routing | clean | pass, 0 router markers | signoff routing |
 | LVS | clean | pass | signoff lvs |
@@ -55,18 +56,18 @@ on the macros' typical-only views and are estimates.
 | Envelope throughput | 983.04 MSps | 983.23 MSps | signoff bench, run workload |
 | Iteration cycles times LANES | at most 32,768 | 8,543 x 3 = 25,629 | signoff bench, run workload |
 | LANES | 3 to 6 | 3 | runs/lanes.rst |
-| Cells | about 50,000 (estimate) | 118,713 placed | signoff placement |
+| Cells | about 50,000 (estimate) | 114,089 placed | signoff placement |
 | Synthesized cells | at most 150,000 (signoff size) | 108,745 | signoff size |
 | Starting utilization | 52% | 52.0% | scripts/utilization.tcl |
-| SLVT share | at most 32% | 2.6% (3,118 of 118,713) | scripts/regfile_lane_slack.tcl |
-| Register-file read and write cycles, setup slack | positive at SS and FF | +36.4 ps SS, +431.4 ps FF from run8's final database and SPEF, over every path into the lane operand registers (from storage, read address or bypass select) and from lane results into storage | scripts/regfile_lane_slack.tcl |
-| Clock skew over registers, clk | project limit 60 ps | 53.1 ps SS, 29.3 ps FF | scripts/clock_tree_report.tcl |
-| Utilization after routing | region density at most 0.75 | 57.3% core, region 0.619 | scripts/utilization.tcl |
-| Scan chains | every flop, shift without error | 9 chains pass on the final netlist | scripts/scan_shift.py |
-| Hand-off views | read back against the block | Liberty setup and hold arcs within 0.00 ps, clock to output within 0.54 ps, at SS, TT and FF | scripts/views_readback.sh |
+| SLVT share | at most 32% | 2.9% (3,353 of 114,089) | scripts/regfile_lane_slack.tcl |
+| Register-file read and write cycles, setup slack | positive at SS and FF | +28.2 ps SS, +428.9 ps FF, over every path into the lane operand registers (from storage, read address or bypass select) and from lane results into storage | scripts/regfile_lane_slack.tcl |
+| Clock skew over registers, clk | project limit 60 ps | 53.0 ps SS, 33.0 ps FF | scripts/clock_tree_report.tcl |
+| Utilization after routing | region density at most 0.75 | 56.6% core, region 0.610 | scripts/utilization.tcl |
+| Scan chains | every flop, shift without error | 9 chains pass on the final netlist, and the chain view equals them | scripts/scan_shift.py |
+| Hand-off views | read back against the block | Liberty setup and hold arcs within 0.00 ps, clock to output within 0.56 ps, at SS, TT and FF | scripts/views_readback.sh |
 | Coverage | 90% of lines and branches | 99.35% lines, 98.87% branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants |
-| make signoff run time | under 5 hours | 3.5 h at 12 threads: stages 2.3 h, views 14 min, sign-off and own checks side by side 50 min | runs/run8.rst |
+| make signoff run time | under 5 hours | 4.0 h at 12 threads: stages 2.7 h, views 17 min, sign-off and own checks side by side 64 min | runs/run9.rst |
 
 ## Status
 
@@ -79,7 +80,8 @@ integration notes. The RTL is frozen (runs/rtl_freeze.rst); the three
 changes made since, each with its reason, are listed there.
 
 Closure since run6 went by class, each fix at its cause and each with a
-trial before a run. run7 carried the first round and run8 the rest:
+trial before a run. run7 carried the first round, run8 the rest, and
+run9 the hold-buffer recovery:
 
 - Slew and setup on the register file (runs/closure_electrical_setup.rst,
   runs/parasitic_correlation.rst): the global-route estimate now uses M4
@@ -92,12 +94,18 @@ trial before a run. run7 carried the first round and run8 the rest:
   straps of each net under every bump pad; VSS 1.30% against 3.02% in
   run6.
 - Gated clock branches (runs/closure_hold_tree.rst): delay buffers ahead
-  of clock gates whose registers are early at both corners; clk skew 53.1
-  ps at SS in run8 (run7, balanced at FF alone: 83.2 ps).
-- Hold: global route keeps a 12 ps margin, and the ECO holds 2 ps at both
-  corners by moving the leaf clock buffer of a thin endpoint to SLVT
-  (run8: +0.0 ps to +2.7 ps at FF on the envelope capture macro's write
-  data, runs/run8.rst).
+  of clock gates whose registers are early at both corners; clk skew 53.0
+  ps at SS in run9 (run7, balanced at FF alone: 83.2 ps).
+- Hold buffers (runs/closure_hold_tree.rst, section 7): after the tree,
+  each scan chain is walked again leaf by leaf, each macro with the setup
+  slack for it gets a clock buffer of its own from an earlier net, and
+  hold repair may use the HB delay cells. run9 has 1,168 hold buffers
+  against run8's 6,004, and 114,089 cells against 118,713.
+- Hold and setup in the ECO: global route keeps a 12 ps hold margin, and
+  the ECO holds hold to 2 ps at both corners by moving the leaf clock
+  buffer of a thin endpoint to SLVT, and setup to 20 ps at SS by moving
+  the data cells of a path under it to SLVT, wiring kept (run9: +13.5 ps
+  to +28.2 ps at SS on one register-file read, runs/run9.rst).
 - The rtl check (runs/closure_rtl.rst): three configurations and two
   signoff versions leave the same 518 registers, so it stays a `tool:`
   row.
@@ -109,23 +117,22 @@ trial before a run. run7 carried the first round and run8 the rest:
 Open, and not signed off:
 
 - signoff's rtl check reports 518 registers of the final netlist as
-  differing from the RTL in run6, run7 and run8, with `scan_en` held, with
+  differing from the RTL in run6, run7 and run8 (519 of 11,418 in run9),
+  with `scan_en` held, with
   the scan flops' SE pins held as `signoff help logic` documents, and with
   every SE pin held. It passes on the synthesized netlist, and equiv proves
   the final netlist equal to the synthesized one, so the final netlist
   equals the RTL by the two proofs together. It is a `tool:` row in
   signoff/pending; `make rtl-synthesized`, part of `make signoff`, runs the
   check on the synthesized netlist in its place.
-- Hold margins are thin: +2.7 ps at FF on one macro write-data pin, and
-  +7.7 ps at TT and +7.8 ps at SS from the scan input `scan_in[3]`. A top
-  level that reads hold inside the block a few picoseconds worse than the
-  block alone would need its own margin there.
-- The worst slew at SS is 317.7 ps on a register-file read net, against
-  the 320 ps limit.
-- Hold repair adds about 6,000 buffers (5,581 in the tree stage and 423
-  at global route in run8), most on scan links between registers on
-  different clock leaves; ordering each chain by clock leaf has not been
-  tried.
+- Hold margins are thin: +2.4 ps at FF on one scan link into a lane
+  operand register, and +9.6 ps at SS and +9.7 ps at TT from the scan
+  input `scan_in[3]`. A top level that reads hold inside the block a few
+  picoseconds worse than the block alone would need its own margin there.
+- Two macros keep their leaf clock and 212 hold buffers on their write
+  data: the envelope capture macro, whose read address from
+  `sample_fetch` has 10.5 ps of setup slack after the tree, and `ref0`,
+  whose move would have taken 41 ps of its 46 ps setup slack at SS.
 - The design is about twice the planned cell count (runs/lanes.rst).
 - With the model's multitone reference, the envelope-delay loop does not
   converge at any programmable step. At the top step (`mu_d = 32767`) it
@@ -170,14 +177,14 @@ commit afbfc5b) with a sign-off run alongside.
 `make signoff` builds the flow through routing, the ECO, fill, GDS and the
 hand-off views, then runs `signoff run` and, beside it, the own checks
 (`scripts/signoff_all.sh`): scan shift, clock tree, utilization, routed
-register-file slack, the X check and the views read-back, each with its
-negative run, and `make rtl-synthesized`. `SIGNOFF_RECORD=1` renews
+register-file slack, the X check, the views read-back and the hold-buffer
+classes, each with its negative run, and `make rtl-synthesized`. `SIGNOFF_RECORD=1` renews
 runs/signoff.csv and `SIGNOFF_RELEASE=1` applies the release bars. The
-flow runs at 12 threads, pinned in flow/settings.tcl. In run8 the stages
-from synthesis to GDS took 2.3 hours (global routing with its repair 46
-minutes, detailed routing 47, the ECO 7), the views 13 minutes, and the
-sign-off run with the own checks beside it 51 minutes, 3.4 hours in all
-(runs/run8.rst).
+flow runs at 12 threads, the default of `THREADS` in the Makefile. In
+run9 the stages from synthesis to GDS took 2.7 hours (global routing with
+its repair 49 minutes, detailed routing 59, the ECO 9), the views 17
+minutes, and the sign-off run with the own checks beside it 64
+minutes, 4.0 hours in all (runs/run9.rst).
 
 ## Hand-off views
 
@@ -198,18 +205,58 @@ with the block's own timing (runs/views_readback.rst). The file list for
 the top level, with the target of each, is in doc/integration.rst,
 section 11.
 
-## Release
+## Releases
 
-Release 1.0 is cut from run8 (runs/run8.rst) and tagged `release-1.0`.
-**It is not signed off.** Its design, constraints and flow are those of
-commit afbfc5b; the later commits up to the tag change only documents,
-run records, a comment in scripts/signoff_all.sh, signoff/pending and
-runs/signoff.csv. run8 built every hand-off view from its final database
-and read each one back, and every own script passed. On that database,
-with the pending list of the tag, `signoff run signoff/texel_eta.toml`
-gives `SIGNOFF OPEN` (28 checks pass, rtl open), and `signoff run
-signoff/texel_eta.toml --release` gives `SIGNOFF FAIL`, because the
-release bars fail on the open rtl row.
+A release is named by the commit on main that it was cut from, since the
+repository keeps its main branch alone and no tags. Each is given below
+with the run that built it from a clean checkout.
+
+| Release | Commit | Run | Verdict | What changed |
+|---|---|---|---|---|
+| 1.0 | 7f32118 (design, constraints and flow of afbfc5b) | run8 (runs/run8.rst) | `SIGNOFF OPEN`: 28 checks pass, rtl open (`tool:` row); `--release` fails on rtl | first full-size release |
+| 1.1 | the commit that adds this row (design, constraints and flow of 1510305) | run9 (runs/run9.rst) | `SIGNOFF OPEN`: 27 checks pass, rtl open (`tool:` row), record written; a second run on the same database: 28 pass with the record compared (22 of 22), rtl open; `--release` fails on rtl | hold-buffer recovery: scan chains ordered by clock leaf after the tree, a clock buffer of its own for five macros, HB delay cells in hold repair, an ECO setup margin of 20 ps at SS; the register-file figure covers every path into the lane operand registers; the chain order is handed over as a scan DEF |
+
+A rerun of the same commit can differ by a few picoseconds once detailed
+routing has run. A `make signoff` of release 1.0's commit from a clean
+checkout on a fresh machine of the same kind repeated its verdict, with
+setup +38.8 ps at SS against run8's +36.4 ps and hold +2.8 ps at FF
+against +2.7 ps, within the tolerance of signoff's record check.
+
+Release 1.1 had targets of its own, which are not locked limits. They
+are given below against run9:
+
+| Target of release 1.1 | run8 (1.0) | run9 (1.1) | Met |
+|---|---|---|---|
+| Hold buffers, final database | 6,004 | 1,168 (309 scan-in only, 32 scan-in among others, 212 macro, 54 flop data, 561 gate input) | yes, at most 2,500 |
+| Placed cells | 118,713 | 114,089 | yes, below 1.0 |
+| Power (signoff, estimate) | 58.05 mW | 57.9 mW | yes, below 1.0 |
+| Hold at every corner and mode | +2.7 ps | +2.4 ps at FF, +9.6 ps at SS | yes, at least +2 ps |
+| Setup at SS | +36.4 ps | +28.2 ps | yes, at least +20 ps |
+| Slew | worst 317.7 ps | worst 311.8 ps, no pin over | yes |
+| Checks that passed in 1.0 | 28 and all own scripts | 28 (record compared, 22 of 22) and all own scripts | yes, rtl alone open as in 1.0 |
+| `make signoff` from a clean checkout | 3.4 h | 14,428 s (4.01 h) | no, by 28 s over 4 hours; the own checks, one at a time beside the sign-off run, took 64 minutes, and their last 20 shared the machine with two further sign-off runs (runs/run9.rst, section 8) |
+
+The power by group and the hold arcs at the ports are in
+doc/integration.rst, sections 9 and 6. Hold repair's 50 ps on the macro
+inputs comes from the macros' typical-only views, so the macro figures
+are estimates.
+
+Known limitations of release 1.1:
+
+- signoff's rtl check on the final netlist is open (a `tool:` row); the
+  final netlist equals the RTL only through equiv and the rtl check on
+  the synthesized netlist together.
+- Hold is +2.4 ps at FF on one scan link. A top level that times hold
+  inside an instance a few picoseconds worse than the block alone must
+  add its own margin (doc/integration.rst, section 6).
+- Timing through the macros, the macro power and the IR drop rest on the
+  macros' typical-only views and are estimates.
+- The envelope-delay loop does not converge with a multitone reference at
+  any programmable step (section Status).
+- The block has about 114,000 placed cells, twice the planned count.
+- run9 is not one uninterrupted pass: the ECO and every step after it
+  ran again once the ECO gained its setup margin, with the earlier
+  stages kept because their inputs were unchanged in content.
 
 Known limitations of release 1.0:
 
