@@ -171,8 +171,9 @@ tests, `signoff run --only lock,design,bench`, `--only mutants` and
 `--only coverage`, the four-state X check and its negative run, the flow
 through global placement and legalization, the floorplan and scan check
 with its negative run, and `signoff run --early` on the legal database.
-It took 21 minutes from a clean clone with an empty HOME (THREADS=4,
-commit afbfc5b) with a sign-off run alongside.
+It took 27 minutes from a clean clone with an empty HOME at 12 threads
+(commit 3dad04f), with two sign-off runs alongside for its first 12
+minutes.
 
 `make signoff` builds the flow through routing, the ECO, fill, GDS and the
 hand-off views, then runs `signoff run` and, beside it, the own checks
@@ -214,7 +215,7 @@ with the run that built it from a clean checkout.
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
 | 1.0 | 7f32118 (design, constraints and flow of afbfc5b) | run8 (runs/run8.rst) | `SIGNOFF OPEN`: 28 checks pass, rtl open (`tool:` row); `--release` fails on rtl | first full-size release |
-| 1.1 | the commit that adds this row (design, constraints and flow of 1510305) | run9 (runs/run9.rst) | `SIGNOFF OPEN`: 27 checks pass, rtl open (`tool:` row), record written; a second run on the same database: 28 pass with the record compared (22 of 22), rtl open; `--release` fails on rtl | hold-buffer recovery: scan chains ordered by clock leaf after the tree, a clock buffer of its own for five macros, HB delay cells in hold repair, an ECO setup margin of 20 ps at SS; the register-file figure covers every path into the lane operand registers; the chain order is handed over as a scan DEF |
+| 1.1 | a4b7bdb (design, constraints and flow of 1510305) | run9 (runs/run9.rst) | `SIGNOFF OPEN`: 27 checks pass, rtl open (`tool:` row), record written; a second run on the same database: 28 pass with the record compared (22 of 22), rtl open; `--release` fails on rtl | hold-buffer recovery: scan chains ordered by clock leaf after the tree, a clock buffer of its own for five macros, HB delay cells in hold repair, an ECO setup margin of 20 ps at SS; the register-file figure covers every path into the lane operand registers; the chain order is handed over as a scan DEF |
 
 A rerun of the same commit can differ by a few picoseconds once detailed
 routing has run. A `make signoff` of release 1.0's commit from a clean
