@@ -203,21 +203,23 @@ of the multiplexers that feed the write data, so most of the gate-input
 class is the macro class one gate earlier. 109 end at a register behind
 an input port (``ref_i``, ``ref_q``, ``fb_i``, ``fb_q``), whose minimum
 input delay is a locked port budget, and 76 at a register on another
-leaf, with capture-launch skews of -10 to +15 ps. Those have no cause in
-the tree or the placement that a further change would remove.
+leaf, with capture-launch skews of -10 to +15 ps. No cause in the tree
+or the placement was found for those, and they are left to hold repair.
 
 Buffer cells. The platform bars every ``*xp*`` cell, the HB delay cells
 among them, so hold repair strung BUFx2 cells of about 13 ps at FF. Hold
 repair in the tree and global-route stages now may use the LVT HB cells;
 the resizer picks HB4xp67 for its delay per area.
 
-Each change was judged at the tree stage on run8's placed database, in
-the order below (8 threads; the trial with macros on other leaf nets ran
+Each change was judged at the tree stage on run8's placed database. The
+columns add the changes in turn, except that the last replaces the trial
+before it, which moved the macros onto other leaf nets. They ran in the
+order below (8 threads; the trial with macros on other leaf nets ran
 at 6). Setup after repair is the tree stage's own figure at SS:
 
 =====================================  ==========  ==========  ==========  ==========  ==========
-Figure (tree stage, run8 placement)    run8        Scan order  + HB cells  + macros    + macro
-                                                                           on leaves   buffers
+Figure (tree stage, run8 placement)    run8        Scan order  With HB     Macros on   Macro
+                                                               cells       leaves      buffers
 =====================================  ==========  ==========  ==========  ==========  ==========
 Scan links inside one leaf             3,058       9,937       9,937       9,937       9,937
 Hold endpoints before repair           2,977       1,181       1,181       1,192       1,171
