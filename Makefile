@@ -139,15 +139,25 @@ export VIEWS_DIR
 
 # Hand-off views: each corner's SPEF and Liberty in a session of its own,
 # the abstract and netlists with the slow one, then each mode's SDC. The
-# GDS stays where the gds stage wrote it.
+# GDS stays where the gds stage wrote it. The corner and scan sessions run
+# side by side on VIEW_THREADS threads each, then the two mode sessions,
+# which read the slow corner's SPEF.
+VIEW_THREADS ?= 3
+VIEW_OPENROAD = $(OPENROAD) -no_splash -exit -threads $(VIEW_THREADS)
+
+# $(call view_wave,tasks): the tasks at once, failing if any one fails
+view_wave = pids=(); for task in $(1); do echo "views: $$task"; \
+	    ( THREADS=$(VIEW_THREADS) VIEW_TASK=$$task $(VIEW_OPENROAD) flow/views.tcl \
+	      > $(VIEWS_DIR)/logs/views_$$task.log 2>&1 ) & pids+=($$!); done; \
+	    failed=0; index=0; for task in $(1); do \
+	    wait $${pids[$$index]} || { echo "views: $$task failed, see $(VIEWS_DIR)/logs/views_$$task.log"; failed=1; }; \
+	    index=$$((index + 1)); done; [ $$failed -eq 0 ]
+
 views: gds
 	@mkdir -p $(VIEWS_DIR)/logs
 	@ln -sfn $(abspath $(FLOW_DIR)/final.gds) $(VIEWS_DIR)/texel_eta.gds
-	@for task in slow typical fast func shift scan; do \
-	    echo "views: $$task"; \
-	    VIEW_TASK=$$task $(RUN_OPENROAD) flow/views.tcl > $(VIEWS_DIR)/logs/views_$$task.log 2>&1 || \
-	    { echo "views: $$task failed, see $(VIEWS_DIR)/logs/views_$$task.log"; exit 1; }; \
-	done
+	@$(call view_wave,slow typical fast scan)
+	@$(call view_wave,func shift)
 
 # The views read back: LEF and Liberty under a one-instance top against
 # the block's own netlist and SPEF, each corner in sessions of its own
@@ -319,12 +329,15 @@ regfile-slack-routed-negative:
 # On the scan-inserted netlist that check reports registers as differing
 # while equiv proves the final netlist equal to the synthesized one
 # (signoff/pending, texel_eta:rtl:registers); this run stands in for it.
-# The synthesized netlist has no scan flops, so their SE hold goes.
+# The synthesized netlist has no scan flops, so their SE hold goes. It
+# runs beside the full sign-off run, on RTL_JOBS cores.
+RTL_JOBS     ?= 2
+
 rtl-synthesized:
 	@test -f $(FLOW_DIR)/floorplan.odb || { echo "rtl-synthesized: no $(FLOW_DIR)/floorplan.odb"; exit 1; }
 	sed -e 's|^odb *=.*|odb   = "$(FLOW_DIR)/floorplan.odb"|' -e 's|^synth *=.*|synth = "$(FLOW_DIR)/synth.v"|' \
 	    -e 's|, "SDFH\*/SE" = 0||' signoff/texel_eta.toml > $(FLOW_DIR)/rtl_synthesized.toml
-	signoff run $(FLOW_DIR)/rtl_synthesized.toml --only rtl --out build/signoff/rtl_synthesized \
+	signoff run $(FLOW_DIR)/rtl_synthesized.toml --only rtl -j $(RTL_JOBS) --out build/signoff/rtl_synthesized \
 	    | tee $(FLOW_DIR)/logs/rtl_synthesized.log
 	@grep -q "^PASS  rtl" $(FLOW_DIR)/logs/rtl_synthesized.log || { echo "rtl-synthesized: rtl did not pass"; exit 1; }
 

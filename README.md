@@ -176,10 +176,12 @@ It took 27 minutes from a clean clone with an empty HOME at 12 threads
 minutes.
 
 `make signoff` builds the flow through routing, the ECO, fill, GDS and the
-hand-off views, then runs `signoff run` and, beside it, the own checks
-(`scripts/signoff_all.sh`): scan shift, clock tree, utilization, routed
-register-file slack, the X check, the views read-back and the hold-buffer
-classes, each with its negative run, and `make rtl-synthesized`. `SIGNOFF_RECORD=1` renews
+hand-off views (the three corners and the scan chains in sessions side by
+side, then the two modes), then runs `signoff run` and, beside it, the own
+checks in two lanes (`scripts/signoff_all.sh`): scan shift, clock tree,
+utilization, routed register-file slack, the X check, the views read-back
+and the hold-buffer classes, each with its negative run, and `make
+rtl-synthesized`. `SIGNOFF_RECORD=1` renews
 runs/signoff.csv and `SIGNOFF_RELEASE=1` applies the release bars. The
 flow runs at 12 threads, the default of `THREADS` in the Makefile. In
 run9 the stages from synthesis to GDS took 2.7 hours (global routing with
