@@ -148,8 +148,8 @@ link that global routing left at +0.6 ps::
 
 Setup at TT and FF is that of the outputs, as in run8. Output setup of
 ``env_data`` at SS fell from +99.2 to +53.8 ps, with its latest clock to
-output at 522.1 ps against 478.9 ps in run8 (views read-back); the cause
-was not traced.
+output at 522.1 ps against 478.9 ps in run8 (views read-back). The
+cause is traced in runs/run10.rst, section 8.
 
 The rtl check reports 519 of 11,418 registers (run8: 518 of 11,420),
 with 46 RTL and 40 final-netlist registers without a partner, and stays

@@ -14,3 +14,5 @@ run8_grt,grt,11.3,0.0,182.1,8.0,0,n/a,118713,15202,14893.2,39715.9,0.5695,0.0263
 run8_final,final,36.4,0.0,195.4,2.7,0,0,118713,15202,14893.2,39715.9,0.5695,0.0263
 run9_grt,grt,13.0,0.0,170.5,0.6,0,n/a,114089,10578,14599.1,39715.9,0.5621,0.0292
 run9_final,final,28.2,0.0,178.2,2.4,0,0,114089,10578,14599.1,39715.9,0.5621,0.0294
+run10_grt,grt,13.0,0.0,170.5,0.6,0,n/a,114089,10578,14599.1,39715.9,0.5621,0.0292
+run10_final,final,26.2,0.0,177.7,3.5,0,0,114089,10578,14599.1,39715.9,0.5621,0.0294

@@ -10,12 +10,12 @@ texel_eta,core_area_um2,39715.9
 texel_eta,die_area_um2,41493.5
 texel_eta,excepted_endpoints,2376
 texel_eta,exceptions,10
-texel_eta,hold_slack_ns,0.002392
+texel_eta,hold_slack_ns,0.003549
 texel_eta,iteration_lane_cycles,25629
 texel_eta,max_delays_ns,10.941
 texel_eta,period_ns,0.941
-texel_eta,power_mw,57.8995
-texel_eta,setup_slack_ns,0.028161
+texel_eta,power_mw,57.902
+texel_eta,setup_slack_ns,0.026236
 texel_eta,synth_cells,108745
 texel_eta,timed_endpoints,46196
-texel_eta,wire_length_um,750878
+texel_eta,wire_length_um,750948
