@@ -9,14 +9,14 @@ and feedback, and a fixed-schedule adaptation engine steps the two delay
 estimates and sixteen segment gains and rewrites the shadow table. It is one
 flat ASAP7 block with seven SRAM macros, clocked at 941 ps (1.0625 GHz).
 
-![texel_eta, run9 final layout: macros, the register-file region and the standard cells by unit](runs/layout_run9_floorplan.png)
+![texel_eta, run10 final layout: macros, the register-file region and the standard cells by unit](runs/layout_run10_floorplan.png)
 
-The picture shows the final layout of run9, the release run of release
+The picture shows the final layout of run10, the release run of release
 1.1, on the frozen
 outline (249.48 x 166.32 um), with the seven macros filled and named, the
 register-file region (`lane_cluster`) outlined and the standard cells
 shaded by unit (`make layout-picture`). Its routed wires on M2 to M7 are
-in [runs/layout_run9_routed.png](runs/layout_run9_routed.png).
+in [runs/layout_run10_routed.png](runs/layout_run10_routed.png).
 
 The specification is in [doc/specification.rst](doc/specification.rst),
 the ports and registers in [doc/interface.rst](doc/interface.rst), the
@@ -26,23 +26,23 @@ floorplan and integration notes for the top level in
 
 ## Targets and results
 
-The table gives each target against the figure of run9 (runs/run9.rst),
-a `make signoff` from a clean clone of main at 12 threads: stages to
-detailed routing from commit ec2f095, the ECO and everything after it
-from 1510305. **The block is not signed off.** Every sign-off check
+The table gives each target against the figure of run10 (runs/run10.rst),
+a `make signoff` from a clean clone of main at commit 27ba1f3 and 12
+threads, in one pass from an empty build folder. **The block is not
+signed off.** Every sign-off check
 passes except rtl, which is a `tool:` row in signoff/pending, so the
 verdict is `SIGNOFF OPEN` and the release bars fail on that row (section
 Releases). Timing through the macros, the macro power and the IR drop
 rest on the macros' typical-only views and are estimates.
 
-| Target | Limit | Measured in run9 | Source |
+| Target | Limit | Measured in run10 | Source |
 |---|---|---|---|
-| Setup at SS | 0 | +28.2 ps | signoff slack |
-| Setup at TT, FF | 0 | +132.6 ps, +176.6 ps (outputs; registers +159.5 ps, +192.6 ps) | signoff slack |
-| Hold at SS, TT, FF | 0 | +9.6 ps, +9.7 ps, +2.4 ps | signoff slack |
-| Slew and capacitance | Liberty (320 ps, 23.04 fF) | no pin over at any corner or mode; worst 311.8 ps, 15.8 fF | signoff electrical |
-| Clock-pin slew at TT | 60 ps | 48.8 ps | signoff clocks |
-| Port-register skew | 47.05 ps (5% of the period) | 27.1 ps at SS | signoff clocks |
+| Setup at SS | 0 | +26.2 ps | signoff slack |
+| Setup at TT, FF | 0 | +131.7 ps, +176.3 ps (outputs; registers +158.3 ps, +191.5 ps) | signoff slack |
+| Hold at SS, TT, FF | 0 | +9.8 ps, +9.5 ps, +3.5 ps | signoff slack |
+| Slew and capacitance | Liberty (320 ps, 23.04 fF) | no pin over at any corner or mode; worst 319.1 ps, 15.6 fF | signoff electrical |
+| Clock-pin slew at TT | 60 ps | 49.0 ps | signoff clocks |
+| Port-register skew | 47.05 ps (5% of the period) | 26.7 ps at SS | signoff clocks |
 | Static IR drop | 3% a rail | VDD 0.72%, VSS 1.30% (estimate) | signoff ir |
 | Power | about 60 mW (grid sizing) | 57.9 mW (estimate), by group in doc/integration.rst, section 9 | signoff power |
 | DRC | no class beyond a stock block's | pass | signoff drc |
@@ -60,14 +60,14 @@ rest on the macros' typical-only views and are estimates.
 | Synthesized cells | at most 150,000 (signoff size) | 108,745 | signoff size |
 | Starting utilization | 52% | 52.0% | scripts/utilization.tcl |
 | SLVT share | at most 32% | 2.9% (3,353 of 114,089) | scripts/regfile_lane_slack.tcl |
-| Register-file read and write cycles, setup slack | positive at SS and FF | +28.2 ps SS, +428.9 ps FF, over every path into the lane operand registers (from storage, read address or bypass select) and from lane results into storage | scripts/regfile_lane_slack.tcl |
-| Clock skew over registers, clk | project limit 60 ps | 53.0 ps SS, 33.0 ps FF | scripts/clock_tree_report.tcl |
+| Register-file read and write cycles, setup slack | positive at SS and FF | +26.2 ps SS, +417.4 ps FF, over every path into the lane operand registers (from storage, read address or bypass select) and from lane results into storage | scripts/regfile_lane_slack.tcl |
+| Clock skew over registers, clk | project limit 60 ps | 52.9 ps SS, 33.0 ps FF | scripts/clock_tree_report.tcl |
 | Utilization after routing | region density at most 0.75 | 56.6% core, region 0.610 | scripts/utilization.tcl |
 | Scan chains | every flop, shift without error | 9 chains pass on the final netlist, and the chain view equals them | scripts/scan_shift.py |
 | Hand-off views | read back against the block | Liberty setup and hold arcs within 0.00 ps, clock to output within 0.56 ps, at SS, TT and FF | scripts/views_readback.sh |
 | Coverage | 90% of lines and branches | 99.35% lines, 98.87% branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants |
-| make signoff run time | under 5 hours | 4.0 h at 12 threads: stages 2.7 h, views 17 min, sign-off and own checks side by side 64 min | runs/run9.rst |
+| make signoff run time | under 5 hours | 3.42 h (12,328 s) at 12 threads: stages 2.7 h, views 6.4 min, sign-off and own checks side by side 38 min | runs/run10.rst |
 
 ## Status
 
@@ -117,7 +117,8 @@ run9 the hold-buffer recovery:
 Open, and not signed off:
 
 - signoff's rtl check reports 518 registers of the final netlist as
-  differing from the RTL in run6, run7 and run8 (519 of 11,418 in run9),
+  differing from the RTL in run6, run7 and run8 (519 of 11,418 in run9 and
+  run10),
   with `scan_en` held, with
   the scan flops' SE pins held as `signoff help logic` documents, and with
   every SE pin held. It passes on the synthesized netlist, and equiv proves
@@ -125,14 +126,18 @@ Open, and not signed off:
   equals the RTL by the two proofs together. It is a `tool:` row in
   signoff/pending; `make rtl-synthesized`, part of `make signoff`, runs the
   check on the synthesized netlist in its place.
-- Hold margins are thin: +2.4 ps at FF on one scan link into a lane
-  operand register, and +9.6 ps at SS and +9.7 ps at TT from the scan
-  input `scan_in[3]`. A top level that reads hold inside the block a few
+- Hold margins are thin: +3.5 ps at FF on one scan link into a lane
+  operand register, and +9.8 ps at SS and +9.5 ps at TT from the scan
+  input `scan_in[3]` (run10). A top level that reads hold inside the block a few
   picoseconds worse than the block alone would need its own margin there.
 - Two macros keep their leaf clock and 212 hold buffers on their write
   data: the envelope capture macro, whose read address from
   `sample_fetch` has 10.5 ps of setup slack after the tree, and `ref0`,
   whose move would have taken 41 ps of its 46 ps setup slack at SS.
+- The worst slew at SS, 319.1 ps in run10, is 0.9 ps under the limit.
+- Output setup of `env_data` at SS is +52.3 ps in run10 against +99.2 ps
+  in run8: a delay cell for the output's hold budget and a scan link on
+  the register's output (runs/run10.rst, section 8).
 - The design is about twice the planned cell count (runs/lanes.rst).
 - With the model's multitone reference, the envelope-delay loop does not
   converge at any programmable step. At the top step (`mu_d = 32767`) it
@@ -184,10 +189,10 @@ and the hold-buffer classes, each with its negative run, and `make
 rtl-synthesized`. `SIGNOFF_RECORD=1` renews
 runs/signoff.csv and `SIGNOFF_RELEASE=1` applies the release bars. The
 flow runs at 12 threads, the default of `THREADS` in the Makefile. In
-run9 the stages from synthesis to GDS took 2.7 hours (global routing with
-its repair 49 minutes, detailed routing 59, the ECO 9), the views 17
-minutes, and the sign-off run with the own checks beside it 64
-minutes, 4.0 hours in all (runs/run9.rst).
+run10 the stages from synthesis to GDS took 2.7 hours (global routing with
+its repair 54 minutes, detailed routing 51, the ECO 8), the views 6.4
+minutes, and the sign-off run with the own checks beside it 38
+minutes, 3.42 hours in all (runs/run10.rst).
 
 ## Hand-off views
 
@@ -212,32 +217,45 @@ section 11.
 
 A release is named by the commit on main that it was cut from, since the
 repository keeps its main branch alone and no tags. Each is given below
-with the run that built it from a clean checkout.
+with the run that built it from a clean checkout. The records of a run,
+runs/signoff.csv and the pending list among them, land in the commits
+after it.
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
 | 1.0 | 7f32118 (design, constraints and flow of afbfc5b) | run8 (runs/run8.rst) | `SIGNOFF OPEN`: 28 checks pass, rtl open (`tool:` row); `--release` fails on rtl | first full-size release |
-| 1.1 | a4b7bdb (design, constraints and flow of 1510305) | run9 (runs/run9.rst) | `SIGNOFF OPEN`: 27 checks pass, rtl open (`tool:` row), record written; a second run on the same database: 28 pass with the record compared (22 of 22), rtl open; `--release` fails on rtl | hold-buffer recovery: scan chains ordered by clock leaf after the tree, a clock buffer of its own for five macros, HB delay cells in hold repair, an ECO setup margin of 20 ps at SS; the register-file figure covers every path into the lane operand registers; the chain order is handed over as a scan DEF |
+| 1.1, first record | a4b7bdb (design, constraints and flow of 1510305) | run9 (runs/run9.rst) | `SIGNOFF OPEN`: 27 checks pass, rtl open (`tool:` row), record written; a second run on the same database: 28 pass with the record compared (22 of 22), rtl open; `--release` fails on rtl | hold-buffer recovery: scan chains ordered by clock leaf after the tree, a clock buffer of its own for five macros, HB delay cells in hold repair, an ECO setup margin of 20 ps at SS; the register-file figure covers every path into the lane operand registers; the chain order is handed over as a scan DEF; not one pass, and 28 s over the 4-hour target |
+| 1.1 | 27ba1f3 | run10 (runs/run10.rst) | `SIGNOFF OPEN`: 27 checks pass, rtl open (`tool:` row), record written; two further runs on the same database: 28 pass with the record compared (22 of 22), rtl open; `--release` fails on rtl | the design and flow of the first record, with the views' corner sessions side by side and the own checks in two lanes; one pass from an empty build folder in 3.42 h |
 
 A rerun of the same commit can differ by a few picoseconds once detailed
 routing has run. A `make signoff` of release 1.0's commit from a clean
 checkout on a fresh machine of the same kind repeated its verdict, with
 setup +38.8 ps at SS against run8's +36.4 ps and hold +2.8 ps at FF
-against +2.7 ps, within the tolerance of signoff's record check.
+against +2.7 ps, within the tolerance of signoff's record check. run10
+built release 1.1's design and flow again from an empty build folder:
+every figure up to global routing equalled run9's, and after detailed
+routing setup read +26.2 ps at SS against +28.2 ps and hold +3.5 ps at
+FF against +2.4 ps.
 
 Release 1.1 had targets of its own, which are not locked limits. They
-are given below against run9:
+are given below against run10, with run9, its first record:
 
-| Target of release 1.1 | run8 (1.0) | run9 (1.1) | Met |
-|---|---|---|---|
-| Hold buffers, final database | 6,004 | 1,168 (309 scan-in only, 32 scan-in among others, 212 macro, 54 flop data, 561 gate input) | yes, at most 2,500 |
-| Placed cells | 118,713 | 114,089 | yes, below 1.0 |
-| Power (signoff, estimate) | 58.05 mW | 57.9 mW | yes, below 1.0 |
-| Hold at every corner and mode | +2.7 ps | +2.4 ps at FF, +9.6 ps at SS | yes, at least +2 ps |
-| Setup at SS | +36.4 ps | +28.2 ps | yes, at least +20 ps |
-| Slew | worst 317.7 ps | worst 311.8 ps, no pin over | yes |
-| Checks that passed in 1.0 | 28 and all own scripts | 28 (record compared, 22 of 22) and all own scripts | yes, rtl alone open as in 1.0 |
-| `make signoff` from a clean checkout | 3.4 h | 14,428 s (4.01 h) | no, by 28 s over 4 hours; the own checks, one at a time beside the sign-off run, took 64 minutes, and their last 20 shared the machine with two further sign-off runs (runs/run9.rst, section 8) |
+| Target of release 1.1 | run8 (1.0) | run9 (1.1, first record) | run10 (1.1) | Met in run10 |
+|---|---|---|---|---|
+| Hold buffers, final database | 6,004 | 1,168 | 1,168 (309 scan-in only, 32 scan-in among others, 212 macro, 54 flop data, 561 gate input) | yes, at most 2,500 |
+| Placed cells | 118,713 | 114,089 | 114,089 | yes, below 1.0 |
+| Power (signoff, estimate) | 58.05 mW | 57.90 mW | 57.90 mW | yes, below 1.0 |
+| Hold at every corner and mode | +2.7 ps | +2.4 ps at FF | +3.5 ps at FF, +9.5 ps at TT, +9.8 ps at SS | yes, at least +2 ps |
+| Setup at SS | +36.4 ps | +28.2 ps | +26.2 ps | yes, at least +20 ps |
+| Slew | worst 317.7 ps | worst 311.8 ps | worst 319.1 ps, no pin over | yes |
+| Checks that passed in 1.0 | 28 and all own scripts | 28 and all own scripts | 28 (record compared, 22 of 22) and all own scripts | yes, rtl alone open as in 1.0 |
+| `make signoff` from a clean checkout | 3.4 h | 14,428 s (4.01 h), not one pass | 12,328 s (3.42 h), one pass | yes, under 4 hours |
+
+run9 missed the time target by 28 s: the views ran one session after
+another (17 minutes), and the own checks one at a time beside the
+sign-off run (64 minutes). run10 runs the views' corner sessions side by
+side and the own checks in two lanes, which took 6.4 and 38 minutes
+(runs/run10.rst, section 6).
 
 The power by group and the hold arcs at the ports are in
 doc/integration.rst, sections 9 and 6. Hold repair's 50 ps on the macro
@@ -249,17 +267,21 @@ Known limitations of release 1.1:
 - signoff's rtl check on the final netlist is open (a `tool:` row); the
   final netlist equals the RTL only through equiv and the rtl check on
   the synthesized netlist together.
-- Hold is +2.4 ps at FF on one scan link. A top level that times hold
-  inside an instance a few picoseconds worse than the block alone must
-  add its own margin (doc/integration.rst, section 6).
+- Hold is +3.5 ps at FF on one scan link (+2.4 ps in run9). A top level
+  that times hold inside an instance a few picoseconds worse than the
+  block alone must add its own margin (doc/integration.rst, section 6).
+- The worst slew at SS is 319.1 ps against the 320 ps limit, on an input
+  of the register file's read logic (run9: 311.8 ps); a rerun can move
+  it by a few picoseconds either way.
 - Timing through the macros, the macro power and the IR drop rest on the
   macros' typical-only views and are estimates.
 - The envelope-delay loop does not converge with a multitone reference at
   any programmable step (section Status).
 - The block has about 114,000 placed cells, twice the planned count.
-- run9 is not one uninterrupted pass: the ECO and every step after it
-  ran again once the ECO gained its setup margin, with the earlier
-  stages kept because their inputs were unchanged in content.
+- run10 took 3.42 h. Its stages up to global routing ran 8 to 29%
+  longer than the same stages of run9 on the same machine, and its
+  later stages shorter, so a clean checkout can take some minutes more
+  or less.
 
 Known limitations of release 1.0:
 
