@@ -176,9 +176,8 @@ tests, `signoff run --only lock,design,bench`, `--only mutants` and
 `--only coverage`, the four-state X check and its negative run, the flow
 through global placement and legalization, the floorplan and scan check
 with its negative run, and `signoff run --early` on the legal database.
-It took 27 minutes from a clean clone with an empty HOME at 12 threads
-(commit 3dad04f), with two sign-off runs alongside for its first 12
-minutes.
+It took 20 minutes (1,174 s) from a clean clone with an empty HOME at 12
+threads, on commit 5d08f8a with nothing else running.
 
 `make signoff` builds the flow through routing, the ECO, fill, GDS and the
 hand-off views (the three corners and the scan chains in sessions side by
