@@ -47,15 +47,26 @@ foreach corner {slow fast} {
     report_checks -path_delay min -corner $corner -group_path_count 5 -format end
 }
 
+# Slew is held 5% under the kit's pin limit of 320 ps. Detailed routing
+# of one commit differs between runs in a few wires, and the register
+# file's select nets route far longer than placement reads them (run10:
+# u_lane_regfile/_09471_, a NOR2x1 to five loads 32 um away, 8.7 fF on
+# the placement estimate of grt.odb and 23.6 fF extracted, 319.1 ps at
+# SS, the block's worst slew). The tighter limit lives in this session only;
+# the hand-off SDC and sign-off keep the kit's.
+set eco_slew_limit 304.0
+set_max_transition $eco_slew_limit [current_design]
+
 proc electrical_misses {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
-# Hold is held to a small margin at both corners: the flow's extraction
-# and sign-off's agreed to 0.1 ps in run7, but run8's routed FF hold of
-# +0.0 ps would pass or fail on rounding, and a top level reads hold
-# inside a block a few ps worse than the block alone
-set eco_hold_margin 2.0
+# Hold is held to a margin at both corners: the flow's extraction and
+# sign-off's agreed to 0.1 ps in run7, but run8's routed FF hold of +0.0
+# ps would pass or fail on rounding, and flat timing at a top level, with
+# the block's netlist and parasitics, reads hold inside an ASAP7 block 4
+# to 6 ps worse than the block alone. run10 handed over +3.5 ps at FF.
+set eco_hold_margin 6.0
 
 # Setup is held to the block's 20 ps target at SS. run9's routed database
 # read +13.5 ps on one register-file read into a lane operand register,

@@ -194,6 +194,30 @@ if {$driver_buffers} {
 }
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 step_done "$driver_buffers driver buffers, $misses slew and capacitance misses left"
+
+# Hold after the closing repairs. The closing design repair splits nets
+# and legalization moves cells after hold repair: in run10 one scan link
+# (u_lane_regfile/gen_entry[5].value[19] QN to gen_lane[1].u_lane/
+# operand_a[4] SI, between two leaves 28 ps apart) read at least +12.0 ps
+# at FF when hold repair ended, +0.6 ps here, and +3.5 ps routed, the
+# block's worst hold. Endpoints under the margin get a second hold repair
+# on these final global-route parasitics.
+proc worst_hold_both {} {
+    return [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+}
+set hold_closing [worst_hold_both]
+if {$hold_closing < $route_hold_margin} {
+    unset_dont_use $hold_delay_cells
+    repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+    set_dont_use $hold_delay_cells
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file [file join $build_dir grt_congestion_final.rpt]
+    estimate_parasitics -global_routing
+}
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+step_done [format "closing hold repair: worst hold %.1f ps before, %.1f ps after, %d slew and capacitance misses" \
+               $hold_closing [worst_hold_both] $misses]
 check_placement -verbose
 report_check_types -max_slew -max_capacitance -violators
 
