@@ -106,6 +106,7 @@ if {[sta::worst_slack -min] < $eco_hold_margin} {
 }
 report_slack "after Vt swaps"
 puts "eco: [electrical_misses] slew and capacitance misses after Vt swaps"
+report_check_types -max_slew -max_capacitance -violators
 foreach corner {slow fast} {
     report_checks -path_delay max -corner $corner -group_path_count 5 -format end
     report_checks -path_delay min -corner $corner -group_path_count 5 -format end

@@ -131,9 +131,10 @@ proc vt_round_check {before} {
 
 # Hold: the leaf clock buffer ahead of each endpoint under the hold
 # margin goes to its SLVT twin, which brings the capturing clock earlier
-# with every wire kept. A swap stays only if the worst hold at either
-# corner rises, setup stays at or above its value before (or 0), and no
-# slew or capacitance miss appears; otherwise it is undone. The data
+# with every wire kept. A swap stays only if its endpoint's hold rises,
+# the worst hold at either corner does not fall, setup stays at or above
+# the lower of its value before and the floor, and no slew or capacitance
+# miss appears; otherwise it is undone. The data
 # paths of run8's one thin endpoint (u_capture/u_envcap write data, +0.0
 # ps at FF) were all LVT with 631 ps of setup slack, and the kit's
 # like-footprint downsizes (INVx1 to INVxp67) move the input pin off the
@@ -168,30 +169,46 @@ proc swap_hold_leaves {margin max_rounds {setup_floor 0.0}} {
     set swapped 0
     for {set round 1} {$round <= $max_rounds && [worst_hold] < $margin} {incr round} {
         set count 0
+        # The endpoints and drivers are found before any swap: a swap
+        # retimes the design and leaves the path objects of
+        # find_timing_paths dangling (a segmentation fault in
+        # sta::Path::vertex on run10's routed database, the first run
+        # whose hold was under the margin here)
+        set candidates {}
         foreach path_end [find_timing_paths -path_delay min -group_path_count 100 \
                               -endpoint_path_count 1 -slack_max $margin] {
-            set driver [capture_leaf_driver [$path_end pin]]
+            set endpoint [$path_end pin]
+            lappend candidates [list $endpoint [capture_leaf_driver $endpoint]]
+        }
+        foreach candidate $candidates {
+            lassign $candidate endpoint driver
             if {$driver eq "NULL" || [lsearch -exact $tried [$driver getName]] >= 0} continue
             lappend tried [$driver getName]
             set master [$driver getMaster]
             set twin [vt_twin [$master getName] SLVT]
             if {$twin eq "NULL" || $twin eq $master} continue
+            set end_before   [get_property $endpoint slack_min]
             set hold_before  [worst_hold]
             set setup_before [worst_setup]
             set misses_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
             $driver swapMaster $twin
-            set hold_after  [worst_hold]
-            set setup_after [worst_setup]
+            set end_after    [get_property $endpoint slack_min]
+            set hold_after   [worst_hold]
+            set setup_after  [worst_setup]
             set misses_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-            if {$hold_after > $hold_before && $setup_after >= min($setup_before, $setup_floor) \
-                    && $misses_after <= $misses_before} {
-                puts [format "eco: hold leaf %s to SLVT: hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
-                          [$driver getName] $hold_before $hold_after $setup_before $setup_after]
+            set line [format "%s (%s): endpoint hold %.1f to %.1f ps, worst hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+                          [$driver getName] [get_full_name $endpoint] $end_before $end_after \
+                          $hold_before $hold_after $setup_before $setup_after]
+            # A swap stays if its endpoint gains, the worst hold does not
+            # fall, setup stays at or above min(before, floor) and no slew
+            # or capacitance miss appears
+            if {$end_after > $end_before && $hold_after >= $hold_before \
+                    && $setup_after >= min($setup_before, $setup_floor) && $misses_after <= $misses_before} {
+                puts "eco: hold leaf to SLVT: $line"
                 incr count
             } else {
                 $driver swapMaster $master
-                puts [format "eco: hold leaf %s kept: hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
-                          [$driver getName] $hold_before $hold_after $setup_before $setup_after]
+                puts "eco: hold leaf kept: $line"
             }
         }
         incr swapped $count
