@@ -16,3 +16,5 @@ run9_grt,grt,13.0,0.0,170.5,0.6,0,n/a,114089,10578,14599.1,39715.9,0.5621,0.0292
 run9_final,final,28.2,0.0,178.2,2.4,0,0,114089,10578,14599.1,39715.9,0.5621,0.0294
 run10_grt,grt,13.0,0.0,170.5,0.6,0,n/a,114089,10578,14599.1,39715.9,0.5621,0.0292
 run10_final,final,26.2,0.0,177.7,3.5,0,0,114089,10578,14599.1,39715.9,0.5621,0.0294
+run11_grt,grt,13.0,0.0,170.5,12.0,0,n/a,114090,10579,14599.2,39715.9,0.5621,0.0292
+run11_final,final,28.6,0.0,173.9,6.4,0,0,114090,10579,14599.2,39715.9,0.5621,0.0294

@@ -9,14 +9,14 @@ and feedback, and a fixed-schedule adaptation engine steps the two delay
 estimates and sixteen segment gains and rewrites the shadow table. It is one
 flat ASAP7 block with seven SRAM macros, clocked at 941 ps (1.0625 GHz).
 
-![texel_eta, run10 final layout: macros, the register-file region and the standard cells by unit](runs/layout_run10_floorplan.png)
+![texel_eta, run11 final layout: macros, the register-file region and the standard cells by unit](runs/layout_run11_floorplan.png)
 
-The picture shows the final layout of run10, the release run of release
-1.1, on the frozen
+The picture shows the final layout of run11, the latest run of main
+(after release 1.1), on the frozen
 outline (249.48 x 166.32 um), with the seven macros filled and named, the
 register-file region (`lane_cluster`) outlined and the standard cells
 shaded by unit (`make layout-picture`). Its routed wires on M2 to M7 are
-in [runs/layout_run10_routed.png](runs/layout_run10_routed.png).
+in [runs/layout_run11_routed.png](runs/layout_run11_routed.png).
 
 The specification is in [doc/specification.rst](doc/specification.rst),
 the ports and registers in [doc/interface.rst](doc/interface.rst), the
@@ -26,29 +26,32 @@ floorplan and integration notes for the top level in
 
 ## Targets and results
 
-The table gives each target against the figure of run10 (runs/run10.rst),
-a `make signoff` from a clean clone of main at commit 27ba1f3 and 12
-threads, in one pass from an empty build folder. **The block is not
+The table gives each target against the figure of run11 (runs/run11.rst),
+a `make signoff` of commit f653b5f at 12 threads in a fresh clone, whose
+stages from synthesis to the clock tree were kept from run10 (commit
+27ba1f3, release 1.1, one pass from an empty build folder) since none of
+their inputs changed; global routing, detailed routing, the ECO, fill,
+GDS, the views and the sign-off run are run11's own. **The block is not
 signed off.** Every sign-off check
 passes except rtl, which is a `tool:` row in signoff/pending, so the
 verdict is `SIGNOFF OPEN` and the release bars fail on that row (section
 Releases). Timing through the macros, the macro power and the IR drop
 rest on the macros' typical-only views and are estimates.
 
-| Target | Limit | Measured in run10 | Source |
+| Target | Limit | Measured in run11 | Source |
 |---|---|---|---|
-| Setup at SS | 0 | +26.2 ps | signoff slack |
-| Setup at TT, FF | 0 | +131.7 ps, +176.3 ps (outputs; registers +158.3 ps, +191.5 ps) | signoff slack |
-| Hold at SS, TT, FF | 0 | +9.8 ps, +9.5 ps, +3.5 ps | signoff slack |
-| Slew and capacitance | Liberty (320 ps, 23.04 fF) | no pin over at any corner or mode; worst 319.1 ps, 15.6 fF | signoff electrical |
-| Clock-pin slew at TT | 60 ps | 49.0 ps | signoff clocks |
-| Port-register skew | 47.05 ps (5% of the period) | 26.7 ps at SS | signoff clocks |
+| Setup at SS | 0 | +28.6 ps | signoff slack |
+| Setup at TT, FF | 0 | +126.6 ps, +172.5 ps (outputs; paths into registers +159.6 ps, +192.8 ps) | signoff slack |
+| Hold at SS, TT, FF | 0 (the flow keeps 6 ps) | +6.2 ps, +9.9 ps, +6.4 ps | signoff slack |
+| Slew and capacitance | Liberty (320 ps, 23.04 fF) | no pin over at any corner or mode; worst 308.9 ps, 15.8 fF | signoff electrical |
+| Clock-pin slew at TT | 60 ps | 48.8 ps | signoff clocks |
+| Port-register skew | 47.05 ps (5% of the period) | 27.4 ps at SS | signoff clocks |
 | Static IR drop | 3% a rail | VDD 0.72%, VSS 1.30% (estimate) | signoff ir |
 | Power | about 60 mW (grid sizing) | 57.9 mW (estimate), by group in doc/integration.rst, section 9 | signoff power |
 | DRC | no class beyond a stock block's | pass | signoff drc |
 | Routing | clean | pass, 0 router markers | signoff routing |
 | LVS | clean | pass | signoff lvs |
-| Functional equivalence | final = synthesized = RTL | equiv pass; rtl on the synthesized netlist pass; rtl on the final netlist reports 518 registers (tool row) | signoff equiv and rtl, make rtl-synthesized |
+| Functional equivalence | final = synthesized = RTL | equiv pass; rtl on the synthesized netlist pass; rtl on the final netlist reports 519 of 11,418 registers (tool row) | signoff equiv and rtl, make rtl-synthesized |
 | Outline | die 41,450 to 41,650 um2, 1.5:1 | 249.48 x 166.32 um, 41,493.5 um2 | signoff goals |
 | Global-route overflow | 0 | 0 | `grt` stage |
 | Detailed-route markers | 0 | 0 | `route` stage |
@@ -56,18 +59,18 @@ rest on the macros' typical-only views and are estimates.
 | Envelope throughput | 983.04 MSps | 983.23 MSps | signoff bench, run workload |
 | Iteration cycles times LANES | at most 32,768 | 8,543 x 3 = 25,629 | signoff bench, run workload |
 | LANES | 3 to 6 | 3 | runs/lanes.rst |
-| Cells | about 50,000 (estimate) | 114,089 placed | signoff placement |
+| Cells | about 50,000 (estimate) | 114,090 placed | signoff placement |
 | Synthesized cells | at most 150,000 (signoff size) | 108,745 | signoff size |
 | Starting utilization | 52% | 52.0% | scripts/utilization.tcl |
-| SLVT share | at most 32% | 2.9% (3,353 of 114,089) | scripts/regfile_lane_slack.tcl |
-| Register-file read and write cycles, setup slack | positive at SS and FF | +26.2 ps SS, +417.4 ps FF, over every path into the lane operand registers (from storage, read address or bypass select) and from lane results into storage | scripts/regfile_lane_slack.tcl |
-| Clock skew over registers, clk | project limit 60 ps | 52.9 ps SS, 33.0 ps FF | scripts/clock_tree_report.tcl |
+| SLVT share | at most 32% | 2.9% (3,358 of 114,090) | scripts/regfile_lane_slack.tcl |
+| Register-file read and write cycles, setup slack | positive at SS and FF | +28.6 ps SS, +421.2 ps FF, over every path into the lane operand registers (from storage, read address or bypass select) and from lane results into storage | scripts/regfile_lane_slack.tcl |
+| Clock skew over registers, clk | project limit 60 ps | 52.9 ps SS, 33.2 ps FF | scripts/clock_tree_report.tcl |
 | Utilization after routing | region density at most 0.75 | 56.6% core, region 0.610 | scripts/utilization.tcl |
 | Scan chains | every flop, shift without error | 9 chains pass on the final netlist, and the chain view equals them | scripts/scan_shift.py |
 | Hand-off views | read back against the block | Liberty setup and hold arcs within 0.00 ps, clock to output within 0.56 ps, at SS, TT and FF | scripts/views_readback.sh |
 | Coverage | 90% of lines and branches | 99.35% lines, 98.87% branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants |
-| make signoff run time | under 5 hours | 3.42 h (12,328 s) at 12 threads: stages 2.7 h, views 6.4 min, sign-off and own checks side by side 38 min | runs/run10.rst |
+| make signoff run time | under 5 hours | run10, one pass from an empty build folder: 3.42 h (12,328 s) at 12 threads, stages 2.7 h, views 6.4 min, sign-off and own checks side by side 38 min; run11 from global routing on: 2.74 h (9,856 s) | runs/run10.rst, runs/run11.rst |
 
 ## Status
 
@@ -101,11 +104,14 @@ run9 the hold-buffer recovery:
   slack for it gets a clock buffer of its own from an earlier net, and
   hold repair may use the HB delay cells. run9 has 1,168 hold buffers
   against run8's 6,004, and 114,089 cells against 118,713.
-- Hold and setup in the ECO: global route keeps a 12 ps hold margin, and
-  the ECO holds hold to 2 ps at both corners by moving the leaf clock
-  buffer of a thin endpoint to SLVT, and setup to 20 ps at SS by moving
-  the data cells of a path under it to SLVT, wiring kept (run9: +13.5 ps
-  to +28.2 ps at SS on one register-file read, runs/run9.rst).
+- Hold and setup in the ECO: global route keeps a 12 ps hold margin and
+  repairs hold once more after its closing design repair, and the ECO
+  holds hold to 6 ps at both corners by moving the leaf clock buffer of
+  a thin endpoint to SLVT, setup to 20 ps at SS by moving the data cells
+  of a path under it to SLVT, and slew to 304 ps (5% under the limit) by
+  moving drivers to SLVT, wiring kept (run9: +13.5 ps to +28.2 ps at SS
+  on one register-file read, runs/run9.rst; run11: FF hold +4.3 ps to
+  +6.4 ps and worst slew 308.9 ps, runs/run11.rst).
 - The rtl check (runs/closure_rtl.rst): three configurations and two
   signoff versions leave the same 518 registers, so it stays a `tool:`
   row.
@@ -117,8 +123,8 @@ run9 the hold-buffer recovery:
 Open, and not signed off:
 
 - signoff's rtl check reports 518 registers of the final netlist as
-  differing from the RTL in run6, run7 and run8 (519 of 11,418 in run9 and
-  run10),
+  differing from the RTL in run6, run7 and run8 (519 of 11,418 in run9 to
+  run11),
   with `scan_en` held, with
   the scan flops' SE pins held as `signoff help logic` documents, and with
   every SE pin held. It passes on the synthesized netlist, and equiv proves
@@ -126,17 +132,22 @@ Open, and not signed off:
   equals the RTL by the two proofs together. It is a `tool:` row in
   signoff/pending; `make rtl-synthesized`, part of `make signoff`, runs the
   check on the synthesized netlist in its place.
-- Hold margins are thin: +3.5 ps at FF on one scan link into a lane
-  operand register, and +9.8 ps at SS and +9.5 ps at TT from the scan
-  input `scan_in[3]` (run10). A top level that reads hold inside the block a few
-  picoseconds worse than the block alone would need its own margin there.
+- Hold is +6.2 ps at SS on the scan input `scan_in[3]`, a port path, and
+  +6.4 ps at FF on a write-data pin of REF0, an estimate from the macro's
+  typical-only view (run11; run10: +3.5 ps at FF on a scan link). The
+  flow keeps 6 ps because flat timing at a top level reads hold inside
+  an ASAP7 block 4 to 6 ps worse than the block alone; a top level that
+  reads it worse still needs its own margin (doc/integration.rst,
+  section 6).
 - Two macros keep their leaf clock and 212 hold buffers on their write
   data: the envelope capture macro, whose read address from
   `sample_fetch` has 10.5 ps of setup slack after the tree, and `ref0`,
   whose move would have taken 41 ps of its 46 ps setup slack at SS.
-- The worst slew at SS, 319.1 ps in run10, is 0.9 ps under the limit.
-- Output setup of `env_data` at SS is +52.3 ps in run10 against +99.2 ps
-  in run8: a delay cell for the output's hold budget and a scan link on
+- The worst slew at SS is 308.9 ps in run11 (run10: 319.1 ps), on two
+  inputs of the register file's read logic whose driver is SLVT already,
+  so the ECO cannot take them under its own 304 ps without routing again.
+- Output setup of `env_data` at SS is +49.2 ps in run11 (run10: +52.3 ps)
+  against +99.2 ps in run8: a delay cell for the output's hold budget and a scan link on
   the register's output (runs/run10.rst, section 8).
 - The design is about twice the planned cell count (runs/lanes.rst).
 - With the model's multitone reference, the envelope-delay loop does not
@@ -225,6 +236,20 @@ after it.
 | 1.0 | 7f32118 (design, constraints and flow of afbfc5b) | run8 (runs/run8.rst) | `SIGNOFF OPEN`: 28 checks pass, rtl open (`tool:` row); `--release` fails on rtl | first full-size release |
 | 1.1, first record | a4b7bdb (design, constraints and flow of 1510305) | run9 (runs/run9.rst) | `SIGNOFF OPEN`: 27 checks pass, rtl open (`tool:` row), record written; a second run on the same database: 28 pass with the record compared (22 of 22), rtl open; `--release` fails on rtl | hold-buffer recovery: scan chains ordered by clock leaf after the tree, a clock buffer of its own for five macros, HB delay cells in hold repair, an ECO setup margin of 20 ps at SS; the register-file figure covers every path into the lane operand registers; the chain order is handed over as a scan DEF; not one pass, and 28 s over the 4-hour target |
 | 1.1 | 27ba1f3 | run10 (runs/run10.rst) | `SIGNOFF OPEN`: 27 checks pass, rtl open (`tool:` row), record written; two further runs on the same database: 28 pass with the record compared (22 of 22), rtl open; `--release` fails on rtl | the design and flow of the first record, with the views' corner sessions side by side and the own checks in two lanes; one pass from an empty build folder in 3.42 h |
+
+Since release 1.1, commits 1166016 and f653b5f raise the margins that
+the block hands over, with no target or limit changed: global route
+repairs hold once more after its closing design repair, and the ECO
+keeps 6 ps of hold at both corners and slew 5% under the limit. run11
+(runs/run11.rst) built them on run10's stages up to the clock tree,
+which no input of theirs changed, and is not a run from an empty build
+folder, so it is not a release: `SIGNOFF OPEN` with 27 checks passing
+and rtl open (`tool:` row), record written; two further runs on the same
+database: 28 pass with the record compared (22 of 22), rtl open, and
+`--release` fails on rtl; hold +6.2 ps at SS, +9.9 ps
+at TT and +6.4 ps at FF (run10: +9.8, +9.5, +3.5 ps), setup +28.6 ps at
+SS, worst slew 308.9 ps (run10: 319.1 ps), 1,169 hold buffers, 114,090
+cells, 57.90 mW.
 
 A rerun of the same commit can differ by a few picoseconds once detailed
 routing has run. A `make signoff` of release 1.0's commit from a clean
