@@ -744,8 +744,9 @@ supported. The testbench applies them at exactly that length.
 8 Clocks, scan and clock gates
 ==============================
 
-``clk`` clocks about 5,500 flip-flops and all seven macros. ``ring_clk``
-clocks the ring node, ``ring_regs`` and the ring side of the crossings.
+``clk`` clocks 10,088 flip-flops and all seven macros, and ``ring_clk``
+clocks 1,052 flip-flops in the ring node, ``ring_regs`` and the ring side
+of the crossings (11,140 in all, counted on the scan chains at LANES = 3).
 Only control state is reset, synchronously, because ASAP7 scan flip-flops
 have no asynchronous reset.
 
@@ -754,11 +755,42 @@ synthesis, stitched by placement into eight chains on ``clk`` and one on
 ``ring_clk`` (``scan_in[8:0]``, ``scan_out[8:0]``, chain 8 on ``ring_clk``).
 In shift mode both clocks run at 100 MHz with ``scan_en`` at 1.
 
-``clock_gate`` maps to ICGx*_ASAP7_75t_L with its test enable on
-``scan_en``. Gates sit on each lane, on each capture stream's packing
-registers and queues, and on the sample_fetch pipeline. The synchronized reset is ORed into every gate enable, so that
-the reset reaches flip-flops behind a closed gate. Macros are enabled
-through ``ce_in`` and never clock gated.
+``clock_gate`` maps to ICGx1_ASAP7_75t_L with its test enable on
+``scan_en``, so every gate is open in shift mode. The gates are listed
+in the following table.
+
+=========================  ======  ==========================================
+Gate                       Count   Enable
+=========================  ======  ==========================================
+Lane                       LANES   lane enable from the sequencer, or reset
+Capture stream packing     5       stream take, or reset
+and queues
+sample_fetch pipeline      1       record queue advance, or reset
+Macro                      7       registered cover of the macro's ``ce_in``
+Register-file entry        32      write hit on the entry by any lane
+=========================  ======  ==========================================
+
+The synchronized reset is ORed into every gate enable of a unit with reset
+state, so that the reset reaches flip-flops behind a closed gate. The
+register-file entries are not reset and keep their contents through
+``rst_n``, so their gates take no reset term.
+
+Each macro keeps ``ce_in`` as its exact select, so it sees ``ce_in``,
+``we_in``, the address and the write data in the same cycles with or
+without its gate. The gate enable is formed from registers only, one
+cycle ahead of the edge that it passes, and covers every cycle in which
+``ce_in`` can be high:
+
+- the capture macros: a pending write of the macro, a sample_fetch word
+  request that selects it, and a ring capture read that selects it,
+- TABLE_A and TABLE_B: the magnitude stage's valid with its set bit
+  selecting the table, a rewrite write, and a table request from the ring.
+  A rewrite or a request opens both tables' gates, since the shadow set
+  can flip with the swap in the same cycle.
+
+The gate may be open in a few more cycles than ``ce_in``. Each macro
+wrapper asserts that ``ce_in`` is never high while its gate enable is low
+and that the enable is known after reset.
 
 9 Floorplan
 ===========

@@ -64,6 +64,7 @@ module capture (
     input  logic         fetch_valid,
     input  logic [2:0]   fetch_macro,
     input  logic [7:0]   fetch_addr,
+    input  logic [4:0]   fetch_window,
     output logic         fetch_ready,
     output logic         fetch_rvalid,
     output logic [127:0] fetch_rdata,
@@ -609,6 +610,7 @@ module capture (
     logic         ring_blocked;
     logic [4:0]   read_grant;
     logic [4:0]   macro_ce;
+    logic [4:0]   macro_clock_enable;
     logic [7:0]   macro_address [0:4];
     logic [127:0] macro_rdata [0:4];
 
@@ -643,6 +645,8 @@ module capture (
             read_grant[macro] = (fetch_ready && fetch_macro == 3'(macro))
                              || (ring_read_ready && ring_read_macro == 3'(macro));
             macro_ce[macro]   = write_request[macro] || read_grant[macro];
+            macro_clock_enable[macro] = write_request[macro] || fetch_window[macro]
+                                     || (ring_read_valid && ring_read_macro == 3'(macro));
             if (write_request[macro])
                 macro_address[macro] = write_address[macro];
             else if (fetch_ready)
@@ -657,48 +661,63 @@ module capture (
     // ==============================================================
 
     sram_256x128 u_ref0 (
-        .clk   (clk),
-        .ce    (macro_ce[0]),
-        .we    (write_request[0]),
-        .addr  (macro_address[0]),
-        .wdata (write_data[0]),
-        .rdata (macro_rdata[0])
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .clock_enable (macro_clock_enable[0]),
+        .ce           (macro_ce[0]),
+        .we           (write_request[0]),
+        .addr         (macro_address[0]),
+        .wdata        (write_data[0]),
+        .rdata        (macro_rdata[0])
     );
 
     sram_256x128 u_ref1 (
-        .clk   (clk),
-        .ce    (macro_ce[1]),
-        .we    (write_request[1]),
-        .addr  (macro_address[1]),
-        .wdata (write_data[1]),
-        .rdata (macro_rdata[1])
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .clock_enable (macro_clock_enable[1]),
+        .ce           (macro_ce[1]),
+        .we           (write_request[1]),
+        .addr         (macro_address[1]),
+        .wdata        (write_data[1]),
+        .rdata        (macro_rdata[1])
     );
 
     sram_256x128 u_fb0 (
-        .clk   (clk),
-        .ce    (macro_ce[2]),
-        .we    (write_request[2]),
-        .addr  (macro_address[2]),
-        .wdata (write_data[2]),
-        .rdata (macro_rdata[2])
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .clock_enable (macro_clock_enable[2]),
+        .ce           (macro_ce[2]),
+        .we           (write_request[2]),
+        .addr         (macro_address[2]),
+        .wdata        (write_data[2]),
+        .rdata        (macro_rdata[2])
     );
 
     sram_256x128 u_fb1 (
-        .clk   (clk),
-        .ce    (macro_ce[3]),
-        .we    (write_request[3]),
-        .addr  (macro_address[3]),
-        .wdata (write_data[3]),
-        .rdata (macro_rdata[3])
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .clock_enable (macro_clock_enable[3]),
+        .ce           (macro_ce[3]),
+        .we           (write_request[3]),
+        .addr         (macro_address[3]),
+        .wdata        (write_data[3]),
+        .rdata        (macro_rdata[3])
     );
 
     sram_256x128 u_envcap (
-        .clk   (clk),
-        .ce    (macro_ce[4]),
-        .we    (write_request[4]),
-        .addr  (macro_address[4]),
-        .wdata (write_data[4]),
-        .rdata (macro_rdata[4])
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .clock_enable (macro_clock_enable[4]),
+        .ce           (macro_ce[4]),
+        .we           (write_request[4]),
+        .addr         (macro_address[4]),
+        .wdata        (write_data[4]),
+        .rdata        (macro_rdata[4])
     );
 
     // ==============================================================

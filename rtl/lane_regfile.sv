@@ -8,6 +8,7 @@ module lane_regfile #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // two read ports a lane
   input  logic [LANES*5-1:0]  read_entry_a,
@@ -24,6 +25,16 @@ module lane_regfile #(
   // ---------------------------------------------------------------------------
   // Storage
   // ---------------------------------------------------------------------------
+
+  // Checks start at the first reset, because flops power up at random
+  // values. The initial value serves simulation only, and synthesis
+  // removes the flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
 
   logic [31:0] stored [32];
 
@@ -52,13 +63,33 @@ module lane_regfile #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (hit != '0) begin
-        value <= next;
-      end
+    // Entries keep their contents through reset, so the gate opens on
+    // a write hit alone and takes no reset term
+    logic entry_clock;
+
+    clock_gate u_clock_gate (
+      .clk     (clk),
+      .enable  (hit != '0),
+      .scan_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      value <= next;
     end
 
     assign stored[index] = value;
+
+    // An entry changes only on the edge that ends a write hit to it
+    logic [31:0] value_before;
+    logic        written;
+
+    always @(posedge clk) begin
+      if (reset_seen && !written)
+        entry_kept : assert (value === value_before);
+      value_before <= value;
+      written      <= hit != '0;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -108,16 +139,6 @@ module lane_regfile #(
   // ---------------------------------------------------------------------------
   // Write collisions
   // ---------------------------------------------------------------------------
-
-  // Checks start at the first reset, because flops power up at random
-  // values. The initial value serves simulation only, and synthesis
-  // removes the flag.
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
-  end
 
   // Icarus rejects concurrent assertions, so the check is an immediate
   // assertion in a plain always block, which all three tools accept.

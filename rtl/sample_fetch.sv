@@ -13,6 +13,7 @@ module sample_fetch (
     output logic         fetch_valid,
     output logic [2:0]   fetch_macro,
     output logic [7:0]   fetch_addr,
+    output logic [4:0]   fetch_window,
     input  logic         fetch_ready,
     input  logic         fetch_rvalid,
     input  logic [127:0] fetch_rdata,
@@ -207,6 +208,13 @@ module sample_fetch (
                          && (!envelope_have || last_of_envelope);
 
     assign fetch_valid = want_reference || want_feedback || want_envelope;
+
+    // Macros a request can reach this cycle, from registers alone
+    assign fetch_window = {want_envelope,
+                           want_feedback && feedback_request[8],
+                           want_feedback && !feedback_request[8],
+                           want_reference && reference_request[8],
+                           want_reference && !reference_request[8]};
     assign fetch_take  = fetch_valid && fetch_ready;
 
     always_comb begin

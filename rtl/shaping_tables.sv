@@ -6,6 +6,7 @@
 module shaping_tables (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        path_ce,
     input  logic        path_set,
@@ -109,22 +110,38 @@ module shaping_tables (
     // Macros
     // ==============================================================
 
+    // A shadow access may fall on either table, since the set flips with
+    // this cycle's swap, so rewrites and requests open both gates
+    logic clock_enable_a;
+    logic clock_enable_b;
+    logic shadow_access;
+
+    assign shadow_access  = rewrite_we || request_valid;
+    assign clock_enable_a = (path_ce && !path_set) || shadow_access;
+    assign clock_enable_b = (path_ce && path_set) || shadow_access;
+
     sram_256x32 u_table_a (
-        .clk   (clk),
-        .ce    (ce_a),
-        .we    (we_a),
-        .addr  (addr_a),
-        .wdata (shadow_wdata),
-        .rdata (path_rdata_a)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .clock_enable (clock_enable_a),
+        .ce           (ce_a),
+        .we           (we_a),
+        .addr         (addr_a),
+        .wdata        (shadow_wdata),
+        .rdata        (path_rdata_a)
     );
 
     sram_256x32 u_table_b (
-        .clk   (clk),
-        .ce    (ce_b),
-        .we    (we_b),
-        .addr  (addr_b),
-        .wdata (shadow_wdata),
-        .rdata (path_rdata_b)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .clock_enable (clock_enable_b),
+        .ce           (ce_b),
+        .we           (we_b),
+        .addr         (addr_b),
+        .wdata        (shadow_wdata),
+        .rdata        (path_rdata_b)
     );
 
     // ==============================================================

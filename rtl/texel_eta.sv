@@ -176,6 +176,7 @@ module texel_eta #(
     shaping_tables u_shaping_tables (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .path_ce        (table_ce),
         .path_set       (table_set),
         .path_addr      (table_addr),
@@ -356,6 +357,7 @@ module texel_eta #(
 
     logic         fetch_valid;
     logic [2:0]   fetch_macro;
+    logic [4:0]   fetch_window;
     logic [7:0]   fetch_addr;
     logic         fetch_ready;
     logic         fetch_rvalid;
@@ -419,6 +421,7 @@ module texel_eta #(
         .iteration_done    (iteration_done),
         .fetch_valid       (fetch_valid),
         .fetch_macro       (fetch_macro),
+        .fetch_window      (fetch_window),
         .fetch_addr        (fetch_addr),
         .fetch_ready       (fetch_ready),
         .fetch_rvalid      (fetch_rvalid),
@@ -462,6 +465,7 @@ module texel_eta #(
         .capture_env_delay (capture_env_delay),
         .fetch_valid       (fetch_valid),
         .fetch_macro       (fetch_macro),
+        .fetch_window      (fetch_window),
         .fetch_addr        (fetch_addr),
         .fetch_ready       (fetch_ready),
         .fetch_rvalid      (fetch_rvalid),
@@ -565,6 +569,7 @@ module texel_eta #(
     ) u_lane_regfile (
       .clk          (clk),
       .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
       .read_entry_a (regfile_entry_a),
       .read_entry_b (regfile_entry_b),
       .read_data_a  (regfile_data_a),

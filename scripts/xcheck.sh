@@ -68,17 +68,25 @@ fi
 # Broken copies, each of which must fail
 # ------------------------------------------------------------------
 
-# name, file, sed edit that drops one reset
+# name, file, assertion that must also fire (- for none), sed edit that
+# drops one reset. Without ring_read_valid's reset every capture macro's
+# gate enable is unknown after reset.
 damages=(
-    "env_valid_reset  rtl/texel_eta.sv  /^ *env_valid_q *<= 1'b0;/d"
-    "live_bit_reset   rtl/capture.sv    /^ *live_bit *<= 1'b0;/d"
-    "dropped_reset    rtl/capture.sv    /^ *dropped_count *<= '0;/d"
-    "lane_gate_reset  rtl/mac_lane.sv   s/(enable | ~rst_n)/(enable)/"
+    "env_valid_reset    rtl/texel_eta.sv      -            /^ *env_valid_q *<= 1'b0;/d"
+    "live_bit_reset     rtl/capture.sv        -            /^ *live_bit *<= 1'b0;/d"
+    "dropped_reset      rtl/capture.sv        -            /^ *dropped_count *<= '0;/d"
+    "lane_gate_reset    rtl/mac_lane.sv       -            s/(enable | ~rst_n)/(enable)/"
+    "macro_clock_reset  rtl/core_requests.sv  clock_known  /^ *ring_read_valid   *<= 1'b0;/d"
 )
+
+# Icarus names an assertion by its file and line only
+assertion_lines() {
+    grep -nE "^ *$1 *: *assert" "${rtl_files[@]}" | sed -E 's/^([^:]*):([0-9]+):.*/ERROR: \1:\2:/'
+}
 
 missed=0
 for damage in "${damages[@]}"; do
-    read -r name file edit <<< "$damage"
+    read -r name file assertion edit <<< "$damage"
     folder=$XCHECK_DIR/negative/$name
     mkdir -p "$folder"
     copy=$folder/$(basename "$file")
@@ -103,8 +111,13 @@ for damage in "${damages[@]}"; do
     elif passed "$folder"; then
         echo "xcheck: $name passed, the check missed it"
         missed=$((missed + 1))
+    elif [ "$assertion" != - ] && ! grep -qFf <(assertion_lines "$assertion") "$folder/run.log"; then
+        echo "xcheck: $name failed without assertion $assertion firing"
+        missed=$((missed + 1))
     elif grep -qE "^XCHECK FAIL: .* is [0-9a-fA-F]*[xXzZ]" "$folder/run.log"; then
-        echo "xcheck: $name caught: $(grep -m1 "^XCHECK FAIL" "$folder/run.log")"
+        fired=""
+        [ "$assertion" = - ] || fired=", $assertion fired"
+        echo "xcheck: $name caught: $(grep -m1 "^XCHECK FAIL" "$folder/run.log")$fired"
     else
         echo "xcheck: $name failed without an unknown value: $(grep -m1 "^XCHECK FAIL" "$folder/run.log")"
         missed=$((missed + 1))
