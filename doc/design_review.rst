@@ -215,3 +215,75 @@ The cases of the second review are listed below.
        (specification 3.1 to 3.5).
      - bench run ``review`` from a random start.
      - passes (same runs)
+
+4 Release 1.2 review
+====================
+
+The clock gates of release 1.2 were reviewed against the tree and the
+hold margins of release 1.1. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 12
+     - A macro gate enabled exactly with ``ce_in`` misses its setup,
+       since ENVCAP's ``ce_in`` follows this cycle's fetch grant and the
+       tables' follow this cycle's swap, while the gate's clock pin is a
+       gate delay ahead of the macro's.
+     - high
+     - Each gate's enable is formed from registers only and covers every
+       cycle in which ``ce_in`` can be high; ``ce_in`` stays the exact
+       select (specification 8).
+     - clock-gating setup and hold of every macro gate at every corner
+       and mode in the sign-off run; the wrapper's assertion
+       ``ce_inside_gate`` in all bench runs.
+     - STATUS12
+   * - 13
+     - ICGx1 into a 25 fF macro clock pin gives about 300 ps of slew at
+       SS, and its delay ratio between SS and FF differs from the tree's.
+     - high
+     - Each gate sits beside its macro's clock pin and drives it through
+       the macro's own BUFx6f; the tree stage chooses the gate's tap at
+       both corners.
+     - macro clock-pin slew at SS and FF in the tree stage's log, at TT in
+       signoff's clocks check.
+     - STATUS13
+   * - 14
+     - A macro clock up to 10 ps later at FF than in release 1.1 takes
+       the write-data hold of REF0 and ENVCAP negative.
+     - high
+     - One-sided bounds: at FF no later against the write-data launch
+       than in release 1.1; at SS 15 ps of input setup and 20 ps on the
+       read paths; 15 ps of read-port hold at FF. A tap that fails a
+       bound is not taken.
+     - the tree stage's log of each macro's arrival, launch and slacks;
+       hold buffers on macro pins by class in the run record.
+     - STATUS14
+   * - 15
+     - A reset term in a register-file gate clocks every entry with zero
+       data on each ``rst_n``, while the entries keep their contents
+       through reset.
+     - medium
+     - The register-file gates take no reset term and open on the
+       entry's own write hit.
+     - assertion ``entry_kept`` (no entry changes without a write hit)
+       in every bench run, the ``resets`` runs among them.
+     - STATUS15
+   * - 16
+     - The ECO's 304 ps slew aim left two register-file pins at 308.9 ps
+       whose drivers are SLVT already; global route read 8.7 fF on their
+       net where extraction read 23.6 fF.
+     - medium
+     - The target is the Liberty limit of 320 ps; pins over the flow's
+       304 ps are listed with both capacitance figures and their cause.
+     - worst slew in signoff's electrical check; the pins over 304 ps in
+       the run record.
+     - STATUS16
+

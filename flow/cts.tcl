@@ -20,23 +20,33 @@ set_wire_rc -clock -layer $cts_wire_layer
 # Macro clock pins
 # ------------------------------------------------------------------
 
-# The tree builder gives macros a tree of their own, which clocks them well
-# ahead of the flops. They are taken off the clock net here and hung on
-# the register tree once it is built.
-set macro_clock_iterms {}
+# Each macro is clocked through a gate of its own. The tree builder would
+# give the gates a tree of their own, well ahead of the flops, so their
+# clock pins are taken off clk here and hung on the register tree once it
+# is built.
+set macro_gates {}
 foreach inst [[block] getInsts] {
     if {[is_standard_cell $inst]} continue
     set iterm [$inst findITerm $macro_clock_pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "macro [plain_name $inst] has no connected clock pin"
     }
-    if {[[$iterm getNet] getName] ne "clk"} {
-        error "macro [plain_name $inst] is clocked by [[$iterm getNet] getName], expected clk"
+    set gate ""
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} { set gate [$driver getInst] }
     }
-    $iterm disconnect
-    lappend macro_clock_iterms $iterm
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "macro [plain_name $inst] is not clocked by a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    if {[$gate_clock getNet] eq "NULL" || [[$gate_clock getNet] getName] ne "clk"} {
+        error "the clock gate of macro [plain_name $inst] is not on clk"
+    }
+    $gate_clock disconnect
+    [$iterm getNet] setSigType CLOCK
+    lappend macro_gates [list $inst $gate]
 }
-puts "clock tree: [llength $macro_clock_iterms] macro clock pins held back"
+puts "clock tree: [llength $macro_gates] macro clock gates held back"
 
 # ------------------------------------------------------------------
 # Clock tree
@@ -90,9 +100,33 @@ proc pin_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each macro joins the leaf whose driver lies nearest its clock pin
-foreach iterm $macro_clock_iterms {
+# Each macro gate sits beside its macro's clock pin and drives it through
+# the macro's own clock buffer, since ICGx1 alone gives about 300 ps of
+# slew into a 25 fF macro clock pin at SS. The gate joins the leaf whose
+# driver lies nearest, until a tap is chosen below.
+set macro_index 0
+foreach pair $macro_gates {
+    lassign $pair macro gate
+    set iterm [$macro findITerm $macro_clock_pin]
     lassign [pin_centre $iterm] x y
+    set gated_net [$iterm getNet]
+
+    set buffer_name [format "clock_macro_%d" $macro_index]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cts_macro_buffer] $buffer_name]
+    set buffer_net [odb::dbNet_create [block] "${buffer_name}_net"]
+    $buffer_net setSigType CLOCK
+    set row_y [expr {$y - $y % [[$buffer getMaster] getHeight]}]
+    set buffer_x [expr {$x - [[$buffer getMaster] getWidth] - [dbu 1.0]}]
+    $buffer setLocation $buffer_x $row_y
+    $buffer setPlacementStatus PLACED
+    $gate setLocation [expr {$buffer_x - [[$gate getMaster] getWidth]}] $row_y
+    $gate setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $buffer_net
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $buffer_net
+    incr macro_index
+
     set best ""
     set best_distance 0
     foreach net $leaf_nets {
@@ -106,10 +140,11 @@ foreach iterm $macro_clock_iterms {
             }
         }
     }
-    $iterm connect $best
-    puts [format "clock tree: %s on %s, driver %.1f um away" \
-        [plain_name [$iterm getInst]] [$best getName] [microns $best_distance]]
+    [$gate findITerm CLK] connect $best
+    puts [format "clock tree: %s gated by %s through %s on %s, driver %.1f um away" \
+        [plain_name $macro] [plain_name $gate] $buffer_name [$best getName] [microns $best_distance]]
 }
+global_connect
 
 # ------------------------------------------------------------------
 # Scan chains by clock leaf
@@ -421,6 +456,15 @@ proc gate_arrivals {corner} {
 # registers rose from 54.5 to 83.2 ps at SS.
 set balance_tolerance {fast 6.5 slow 10.0}
 set balance_buffers   0
+
+# A gate whose registers are late by more than about a buffer's delay at
+# both corners moves up one level of the tree, to the input net of the
+# buffer that feeds it. The 32 register-file entry gates, each a gate and
+# a leaf level deeper than the ungated registers, had theirs 6 to 35 ps
+# late at FF and 7 to 51 ps at SS in a trial of the gated design.
+set late_tolerance    {fast 10.0 slow 15.0}
+set gates_moved_up    0
+set vacated_buffers   {}
 for {set pass 1} {$pass <= 8} {incr pass} {
     set deficits {}
     foreach corner {fast slow} {
@@ -436,9 +480,26 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     dict for {name deficit} $deficits {
         puts [format "clock gate %s: registers early by %.1f ps (fast) and %.1f ps (slow) against the ungated mean" \
             [string map {\\ {}} $name] [dict get $deficit fast] [dict get $deficit slow]]
+        set gate [[block] findInst $name]
+        if {[dict get $deficit fast] < -[dict get $late_tolerance fast]
+            && [dict get $deficit slow] < -[dict get $late_tolerance slow]} {
+            set clock_pin [$gate findITerm CLK]
+            set driver ""
+            foreach iterm [[$clock_pin getNet] getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+            set parent [[$driver findITerm A] getNet]
+            if {$parent eq "NULL" || [llength [$parent getBTerms]]} continue
+            $clock_pin disconnect
+            $clock_pin connect $parent
+            lappend vacated_buffers $driver
+            incr gates_moved_up
+            incr inserted
+            continue
+        }
         if {[dict get $deficit fast] <= [dict get $balance_tolerance fast]
             || [dict get $deficit slow] <= [dict get $balance_tolerance slow]} continue
-        set gate [[block] findInst $name]
         set clock_pin [$gate findITerm CLK]
         lassign [pin_centre $clock_pin] x y
         set buffer_name [format "clock_balance_%d" $balance_buffers]
@@ -453,7 +514,13 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     detailed_placement
     estimate_parasitics -placement
 }
-puts "clock tree: $balance_buffers delay buffers ahead of clock gates"
+puts "clock tree: $balance_buffers delay buffers ahead of clock gates, $gates_moved_up gate moves up a level"
+set removed [remove_idle_buffers [lsort -unique $vacated_buffers]]
+puts "clock tree: $removed tree buffers left without loads removed"
+if {$removed} {
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 report_clock_skew
 report_clock_latency -include_internal_latency -digits 1 > [file join $build_dir cts_latency.rpt]
@@ -475,16 +542,34 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------
 
 # A macro on the leaf nearest its clock pin was clocked 10 to 23 ps after
-# its write-data registers at FF (run8 tree), since its 25 fF clock pin
-# loads that leaf, against the about 50 ps of hold that the fakeram views
-# ask for, and its write-data pins took 937 hold buffers. Each macro gets
-# a clock buffer of its own, fed from an earlier net of the ungated tree,
-# as far as the setup slack into its inputs and the hold slack out of its
-# read port allow at SS and FF.
+# its write-data registers at FF (run8 tree), against the about 50 ps of
+# hold that the fakeram views ask for, and its write-data pins took 937
+# hold buffers. Each macro gate is fed from the net of the ungated tree
+# that meets one-sided bounds at both corners. At FF the macro clock
+# arrives no later, against its write-data launch, than in release 1.1.
+# At SS its inputs keep macro_setup_keep and its read paths
+# macro_read_keep, and at FF its read port keeps macro_hold_keep of hold.
+# The gate and buffer delay differs about 2.2 to 1 between SS and FF,
+# against the tree's 1.56 to 1, so a tap is judged at both corners.
 set macro_lead         10.0
 set macro_setup_keep   15.0
+set macro_read_keep    20.0
 set macro_hold_keep    15.0
-set macro_tree_reach   60.0
+# Within 60 um, ENVCAP and REF1 found no tap early enough at FF in a
+# trial; the gate's clock pin is a light load, so it may reach further
+set macro_tree_reach   100.0
+set macro_tap_trials   6
+
+# Macro clock minus mean write-data launch at FF, release 1.1 (run10 tree)
+set macro_release_lead {
+    u_capture/u_envcap/u_macro              14.0
+    u_capture/u_fb0/u_macro                 -9.1
+    u_capture/u_fb1/u_macro                 -6.7
+    u_capture/u_ref0/u_macro                22.8
+    u_capture/u_ref1/u_macro                -6.7
+    u_shaping_tables/u_table_a/u_macro      -6.9
+    u_shaping_tables/u_table_b/u_macro      -7.3
+}
 
 proc path_slack {args} {
     set worst ""
@@ -509,14 +594,25 @@ proc mean_launch_arrival {pins corner} {
     return [expr {$count ? $sum / $count : ""}]
 }
 
-proc macro_arrivals {clock_pin} {
-    sta::worst_slack_cmd max
-    return [list [clock_arrival $clock_pin fast] [clock_arrival $clock_pin slow]]
+# Worst slew at a pin at a corner, in ps
+proc pin_slew {pin corner} {
+    set worst 0.0
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+        set text [$vertex slew_scenes_string $edge [list $corner] max 0 3]
+        if {![string is double -strict $text]} {
+            error "unparsed slew at [get_full_name $pin]: $text"
+        }
+        set worst [expr {max($worst, $text)}]
+    }
+    return $worst
 }
 
-set macro_buffers 0
-foreach iterm $macro_clock_iterms {
-    set macro [$iterm getInst]
+# Arrivals and slacks of one macro: clock at FF and SS, input setup and
+# read setup at SS, read hold at FF, gate enable setup at SS and hold at
+# FF, clock-pin slew at SS and FF
+proc macro_timing {macro gate} {
+    global macro_clock_pin
     set name [$macro getName]
     set clock_pin [get_pins "$name/$macro_clock_pin"]
     set inputs {}
@@ -525,78 +621,143 @@ foreach iterm $macro_clock_iterms {
         if {[get_name $pin] eq $macro_clock_pin} continue
         if {[get_property $pin direction] eq "input"} { lappend inputs $pin } else { lappend outputs $pin }
     }
-    lassign [macro_arrivals $clock_pin] macro_fast macro_slow
-    set launch_fast [mean_launch_arrival [get_pins "$name/wd_in*"] fast]
-    set setup_in [path_slack -to $inputs -path_delay max -corner slow]
-    set hold_out [path_slack -from $outputs -path_delay min -corner fast]
-    if {$macro_fast eq "" || $launch_fast eq "" || $setup_in eq "" || $hold_out eq ""} {
-        error "clock tree: [plain_name $macro] has no timed clock, write-data launch, input or read path"
+    sta::worst_slack_cmd max
+    set enable [get_pins "[$gate getName]/ENA"]
+    set figures [dict create \
+        fast       [clock_arrival $clock_pin fast] \
+        slow       [clock_arrival $clock_pin slow] \
+        setup_in   [path_slack -to $inputs -path_delay max -corner slow] \
+        read_setup [path_slack -from $outputs -path_delay max -corner slow] \
+        read_hold  [path_slack -from $outputs -path_delay min -corner fast] \
+        gate_setup [path_slack -to $enable -path_delay max -corner slow] \
+        gate_hold  [path_slack -to $enable -path_delay min -corner fast] \
+        slew_slow  [pin_slew $clock_pin slow] \
+        slew_fast  [pin_slew $clock_pin fast]]
+    dict for {key value} $figures {
+        if {$value eq ""} { error "clock tree: [plain_name $macro] has no timed $key" }
     }
-    puts [format "clock tree: %s at %.1f ps (FF), write data launched at %.1f, setup into it %+.1f ps (SS), hold out %+.1f ps (FF)" \
-        [plain_name $macro] $macro_fast $launch_fast $setup_in $hold_out]
-    set earliest_fast [expr {max($launch_fast - $macro_lead, $macro_fast - ($hold_out - $macro_hold_keep))}]
-    set earliest_slow [expr {$macro_slow - ($setup_in - $macro_setup_keep)}]
-    if {$earliest_fast >= $macro_fast || $earliest_slow >= $macro_slow} continue
+    return $figures
+}
 
-    # The feeding net whose driver leads the target by a buffer's delay
-    lassign [pin_centre $iterm] x y
-    set best ""
-    set best_error 0
+# Amounts by which a macro's figures miss the bounds, in ps
+proc macro_shortfalls {figures limit_fast} {
+    global macro_setup_keep macro_read_keep macro_hold_keep
+    set misses {}
+    foreach {key amount} [list \
+        release_lead [expr {[dict get $figures fast] - $limit_fast}] \
+        setup_in     [expr {$macro_setup_keep - [dict get $figures setup_in]}] \
+        read_setup   [expr {$macro_read_keep - [dict get $figures read_setup]}] \
+        read_hold    [expr {$macro_hold_keep - [dict get $figures read_hold]}]] {
+        if {$amount > 0} { dict set misses $key $amount }
+    }
+    return $misses
+}
+
+proc macro_line {label figures launch} {
+    return [format "%s: clock %.1f ps FF (%+.1f to launch), %.1f ps SS; setup in %+.1f, read setup %+.1f (SS); read hold %+.1f (FF); gate setup %+.1f (SS), hold %+.1f (FF); clock-pin slew %.1f SS, %.1f FF" \
+        $label [dict get $figures fast] [expr {[dict get $figures fast] - $launch}] [dict get $figures slow] \
+        [dict get $figures setup_in] [dict get $figures read_setup] [dict get $figures read_hold] \
+        [dict get $figures gate_setup] [dict get $figures gate_hold] \
+        [dict get $figures slew_slow] [dict get $figures slew_fast]]
+}
+
+set macro_taps_missed 0
+foreach pair $macro_gates {
+    lassign $pair macro gate
+    set name [plain_name $macro]
+    set gate_clock [$gate findITerm CLK]
+    set leaf [$gate_clock getNet]
+    sta::worst_slack_cmd max
+    set launch [mean_launch_arrival [get_pins "[$macro getName]/wd_in*"] fast]
+    if {$launch eq ""} { error "clock tree: $name has no write-data launch" }
+    if {![dict exists $macro_release_lead $name]} { error "clock tree: $name has no release 1.1 arrival" }
+    set limit_fast [expr {$launch + [dict get $macro_release_lead $name]}]
+
+    set start [macro_timing $macro $gate]
+    set gate_pin [get_pins "[$gate getName]/CLK"]
+    set delay_fast [expr {[dict get $start fast] - [clock_arrival $gate_pin fast]}]
+    set delay_slow [expr {[dict get $start slow] - [clock_arrival $gate_pin slow]}]
+    puts [macro_line "clock tree: $name on [$leaf getName]" $start $launch]
+    puts [format "clock tree: %s gate and buffer %.1f ps FF, %.1f ps SS; FF arrival at most %.1f (release 1.1 %+.1f to launch)" \
+        $name $delay_fast $delay_slow $limit_fast [dict get $macro_release_lead $name]]
+
+    # Window of arrivals that the bounds allow, from the leaf figures
+    set lowest_fast  [expr {[dict get $start fast] - ([dict get $start read_hold] - $macro_hold_keep)}]
+    set lowest_slow  [expr {[dict get $start slow] - ([dict get $start setup_in] - $macro_setup_keep)}]
+    set highest_slow [expr {[dict get $start slow] + ([dict get $start read_setup] - $macro_read_keep)}]
+    set aim_fast [expr {max($lowest_fast, min($limit_fast, $launch - $macro_lead))}]
+
+    # Taps on the ungated tree, nearest the aim first
+    lassign [pin_centre [$macro findITerm $macro_clock_pin]] x y
+    set candidates {}
     foreach inst [[block] getInsts] {
         if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
         set output [$inst findITerm Y]
         set net [$output getNet]
-        if {$net eq "NULL" || $net eq [$iterm getNet] || ![ungated_leaf $net]} continue
+        if {$net eq "NULL" || ![ungated_leaf $net]} continue
         lassign [pin_centre $output] dx dy
         if {[microns [expr {abs($dx - $x) + abs($dy - $y)}]] > $macro_tree_reach} continue
-        set fast [clock_arrival [get_pins "[$inst getName]/Y"] fast]
-        if {$fast eq ""} continue
-        set error [expr {abs($fast + $macro_buffer_delay - $earliest_fast)}]
-        if {$best eq "" || $error < $best_error} {
-            set best $net
-            set best_error $error
-        }
+        set pin [get_pins "[$inst getName]/Y"]
+        set fast [clock_arrival $pin fast]
+        set slow [clock_arrival $pin slow]
+        if {$fast eq "" || $slow eq ""} continue
+        set predicted_fast [expr {$fast + $delay_fast}]
+        set predicted_slow [expr {$slow + $delay_slow}]
+        set outside [expr {max(0.0, $predicted_fast - $limit_fast) + max(0.0, $lowest_fast - $predicted_fast)
+                           + max(0.0, $lowest_slow - $predicted_slow) + max(0.0, $predicted_slow - $highest_slow)}]
+        lappend candidates [list $outside [expr {abs($predicted_fast - $aim_fast)}] $net]
     }
-    if {$best eq ""} continue
+    set candidates [lsort -real -index 1 [lsort -unique -index 2 $candidates]]
+    set candidates [lsort -real -index 0 $candidates]
 
-    set leaf [$iterm getNet]
-    set buffer_name [format "clock_macro_%d" $macro_buffers]
-    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cts_macro_buffer] $buffer_name]
-    set buffer_net [odb::dbNet_create [block] "${buffer_name}_net"]
-    $buffer_net setSigType CLOCK
-    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] - [dbu 1.0]}] [expr {$y - $y % [[$buffer getMaster] getHeight]}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $best
-    $iterm disconnect
-    $iterm connect $buffer_net
-    [$buffer findITerm Y] connect $buffer_net
-    global_connect
-    estimate_parasitics -placement
-
-    lassign [macro_arrivals $clock_pin] new_fast new_slow
-    set kept [expr {$new_fast < $macro_fast && $new_fast >= $earliest_fast - $macro_lead / 2
-                    && $new_slow >= $earliest_slow}]
-    puts [format "clock tree: %s from %s through %s, at %.1f ps (FF) and %.1f (SS) against %.1f and %.1f, %s" \
-        [plain_name $macro] [$best getName] $buffer_name $new_fast $new_slow $macro_fast $macro_slow \
-        [expr {$kept ? "kept" : "undone"}]]
-    if {!$kept} {
-        $iterm disconnect
-        $iterm connect $leaf
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $buffer_net
+    # The first tap whose timed figures meet every bound is kept. With
+    # none, the one with the smallest total miss is kept and reported.
+    set chosen ""
+    set chosen_miss ""
+    set chosen_figures $start
+    set best_misses [macro_shortfalls $start $limit_fast]
+    set best_total [tcl::mathop::+ 0.0 {*}[dict values $best_misses]]
+    set best_net $leaf
+    set trial 0
+    foreach candidate $candidates {
+        if {$trial >= $macro_tap_trials} break
+        incr trial
+        set net [lindex $candidate 2]
+        $gate_clock disconnect
+        $gate_clock connect $net
         estimate_parasitics -placement
-        continue
+        set figures [macro_timing $macro $gate]
+        set misses [macro_shortfalls $figures $limit_fast]
+        set total [tcl::mathop::+ 0.0 {*}[dict values $misses]]
+        puts [macro_line [format "clock tree: %s tap %d on %s" $name $trial [$net getName]] $figures $launch]
+        if {$total < $best_total} {
+            set best_total $total
+            set best_misses $misses
+            set best_net $net
+            set chosen_figures $figures
+        }
+        if {$total == 0.0} break
     }
-    incr macro_buffers
+    if {[$gate_clock getNet] ne $best_net} {
+        $gate_clock disconnect
+        $gate_clock connect $best_net
+        estimate_parasitics -placement
+    }
+    if {$best_total > 0.0} {
+        incr macro_taps_missed
+        set text {}
+        dict for {key amount} $best_misses { lappend text [format "%s by %.1f ps" $key $amount] }
+        puts "clock tree: $name has no tap that meets every bound; kept [$best_net getName], missing [join $text {, }]"
+    }
+    puts [macro_line "clock tree: $name taken on [$best_net getName]" $chosen_figures $launch]
 }
-puts "clock tree: $macro_buffers macros on buffers of their own"
-if {$macro_buffers} {
-    detailed_placement
-    estimate_parasitics -placement
-    repair_timing -setup -setup_margin $cts_setup_margin
-    detailed_placement
-    estimate_parasitics -placement
-}
+puts "clock tree: [llength $macro_gates] macro gates on taps, $macro_taps_missed short of a bound"
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts_setup_margin
+detailed_placement
+estimate_parasitics -placement
 
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent

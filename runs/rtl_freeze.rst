@@ -118,3 +118,40 @@ With all three changes the synthesized netlist holds 108,752 cells
 overflow change and two of the three guards, gave 109,084; the cause of
 that difference was not traced.
 
+6 Release 1.2 change
+====================
+
+Release 1.2 changes the RTL once more, for power. The power check of
+run11 (57.90 mW, estimate) gives 20.93 mW to the seven macros' views, of
+which 2.859 mW each is clock-pin energy (1.345 pJ an edge in both
+fakeram views) that every macro draws on every cycle, while the workload
+selects the capture macros in 0.53 to 0.58% of its 146,040 cycles and the
+tables in 2.5 and 8.4% (``scripts/power_groups.py`` on run11's
+``power/instances.tsv``, ``scripts/macro_duty.sh`` at commit f653b5f).
+The register file's 1,024 flip-flops draw 1.32 mW and their own leaf
+buffers 0.70 mW, while any entry is written in at most 1.6% of the cycles.
+The changes are listed below.
+
+=====================================  ===================================
+Change                                 Reason
+=====================================  ===================================
+A clock gate in each macro wrapper,    Macro clock-pin energy on idle
+enabled by a registered cover of       cycles (power report of run11)
+``ce_in``; assertions that ``ce_in``
+never rises with the gate closed and
+that the enable is known after reset
+A clock gate on each register-file     Register-file clock power on
+entry, enabled by the entry's write    cycles without a write (power
+hit; an assertion that no entry        report of run11)
+changes without one
+=====================================  ===================================
+
+The bench passes unchanged (16 of 16 runs) and the mutant and coverage
+figures are those of section 2 (29 of 30, 18 of 20, 99.36% of lines and
+98.89% of branches, the same three survivors). With the fetch term taken
+out of the capture macros' enable, runs ``extremes`` and ``overflow``
+fail on the wrapper's assertion. With the reset ORed into the register
+file's gates, runs ``resets`` and ``sweep`` fail on the entry assertion.
+The synthesized netlist holds 106,727 cells, against 108,752, since the
+entries no longer need their hold multiplexers.
+
