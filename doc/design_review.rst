@@ -244,7 +244,11 @@ hold margins of release 1.1. The findings are listed below.
      - clock-gating setup and hold of every macro gate at every corner
        and mode in the sign-off run; the wrapper's assertion
        ``ce_inside_gate`` in all bench runs.
-     - STATUS12
+     - ``ce_inside_gate`` holds in all 16 bench runs and fires in runs
+       ``extremes`` and ``overflow`` with the fetch term taken out of the
+       enable; every macro gate enable has at least +282.9 ps of setup at
+       SS and +108.0 ps of hold at FF at the tree stage of run12: passes
+       so far, sign-off in runs/run12.rst
    * - 13
      - ICGx1 into a 25 fF macro clock pin gives about 300 ps of slew at
        SS, and its delay ratio between SS and FF differs from the tree's.
@@ -254,7 +258,9 @@ hold margins of release 1.1. The findings are listed below.
        both corners.
      - macro clock-pin slew at SS and FF in the tree stage's log, at TT in
        signoff's clocks check.
-     - STATUS13
+     - clock-pin slew at the macros 46.1 to 47.3 ps at SS and 24.3 to
+       25.6 ps at FF at the tree stage of run12: passes so far, sign-off
+       in runs/run12.rst
    * - 14
      - A macro clock up to 10 ps later at FF than in release 1.1 takes
        the write-data hold of REF0 and ENVCAP negative.
@@ -265,7 +271,9 @@ hold margins of release 1.1. The findings are listed below.
        bound is not taken.
      - the tree stage's log of each macro's arrival, launch and slacks;
        hold buffers on macro pins by class in the run record.
-     - STATUS14
+     - FB1 meets every bound; five macros miss the FF bound by 0.4 to
+       3.5 ps and ENVCAP by 11.6 ps, while every SS and read-hold bound
+       holds (run12, runs/run12.rst, section 4): open
    * - 15
      - A reset term in a register-file gate clocks every entry with zero
        data on each ``rst_n``, while the entries keep their contents
@@ -275,7 +283,9 @@ hold margins of release 1.1. The findings are listed below.
        entry's own write hit.
      - assertion ``entry_kept`` (no entry changes without a write hit)
        in every bench run, the ``resets`` runs among them.
-     - STATUS15
+     - ``entry_kept`` holds in all 16 bench runs and fires in runs
+       ``resets`` and ``sweep`` with the reset ORed into the entry gates:
+       passes
    * - 16
      - The ECO's 304 ps slew aim left two register-file pins at 308.9 ps
        whose drivers are SLVT already; global route read 8.7 fF on their
@@ -285,5 +295,5 @@ hold margins of release 1.1. The findings are listed below.
        304 ps are listed with both capacitance figures and their cause.
      - worst slew in signoff's electrical check; the pins over 304 ps in
        the run record.
-     - STATUS16
+     - see runs/run12.rst: open until its sign-off
 

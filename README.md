@@ -251,6 +251,15 @@ at TT and +6.4 ps at FF (run10: +9.8, +9.5, +3.5 ps), setup +28.6 ps at
 SS, worst slew 308.9 ps (run10: 319.1 ps), 1,169 hold buffers, 114,090
 cells, 57.90 mW.
 
+Release 1.2 gates the clocks of the seven macros and of the 32
+register-file entries for power (commits 3c64894 and 8424366;
+runs/rtl_freeze.rst, section 6). The bench passes unchanged, and the
+workload opens the capture macros' gates in 0.5 to 0.8% of its cycles
+and the tables' in 2.7 and 8.6%. run12 (runs/run12.rst) builds commit
+8424366 from an empty build folder; its tree stage, global route and
+the figures recorded so far are in that record, with its sign-off
+figures to follow it.
+
 A rerun of the same commit can differ by a few picoseconds once detailed
 routing has run. A `make signoff` of release 1.0's commit from a clean
 checkout on a fresh machine of the same kind repeated its verdict, with
