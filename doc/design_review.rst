@@ -247,8 +247,10 @@ hold margins of release 1.1. The findings are listed below.
      - ``ce_inside_gate`` holds in all 16 bench runs and fires in runs
        ``extremes`` and ``overflow`` with the fetch term taken out of the
        enable; every macro gate enable has at least +282.9 ps of setup at
-       SS and +108.0 ps of hold at FF at the tree stage of run12: passes
-       so far, sign-off in runs/run12.rst
+       SS and +108.0 ps of hold at FF at the tree stage of run12, and the
+       sign-off run of run12 reads at least +155.2 ps of setup and
+       +103.4 ps of hold over all 48 gate enables at SS, TT and FF in
+       both modes: passes
    * - 13
      - ICGx1 into a 25 fF macro clock pin gives about 300 ps of slew at
        SS, and its delay ratio between SS and FF differs from the tree's.
@@ -259,8 +261,8 @@ hold margins of release 1.1. The findings are listed below.
      - macro clock-pin slew at SS and FF in the tree stage's log, at TT in
        signoff's clocks check.
      - clock-pin slew at the macros 46.1 to 47.3 ps at SS and 24.3 to
-       25.6 ps at FF at the tree stage of run12: passes so far, sign-off
-       in runs/run12.rst
+       25.6 ps at FF at the tree stage of run12; signoff's clocks check
+       of run12 passes: passes
    * - 14
      - A macro clock up to 10 ps later at FF than in release 1.1 takes
        the write-data hold of REF0 and ENVCAP negative.
@@ -273,7 +275,8 @@ hold margins of release 1.1. The findings are listed below.
        hold buffers on macro pins by class in the run record.
      - FB1 meets every bound; five macros miss the FF bound by 0.4 to
        3.5 ps and ENVCAP by 11.6 ps, while every SS and read-hold bound
-       holds (run12, runs/run12.rst, section 4): open
+       holds (run12, runs/run12.rst, section 4). Routed, ENVCAP's write
+       data misses hold at FF by 10.6 ps: open
    * - 15
      - A reset term in a register-file gate clocks every entry with zero
        data on each ``rst_n``, while the entries keep their contents
@@ -295,5 +298,7 @@ hold margins of release 1.1. The findings are listed below.
        304 ps are listed with both capacitance figures and their cause.
      - worst slew in signoff's electrical check; the pins over 304 ps in
        the run record.
-     - see runs/run12.rst: open until its sign-off
+     - worst slew 294.2 ps at SS in run12's sign-off run, no pin over
+       304 ps, since the register-file multiplexers behind run11's two
+       pins are gone with the entry gates: passes
 

@@ -11,7 +11,8 @@ run12: clock gates on what idles (release 1.2)
 =====
 
 run12 is ``make signoff SIGNOFF_RECORD=1`` in a fresh clone of commit
-8424366 at 12 threads, from an empty build folder, started at 04:46:15. It builds the RTL of commit 3c64894, which
+8424366 at 12 threads, from an empty build folder (04:46:12 to
+10:05:40, 19,168 s). It builds the RTL of commit 3c64894, which
 gates the clocks of the seven macros and of the 32 register-file
 entries, with the tree stage of commit 8424366.
 
@@ -185,6 +186,10 @@ floorplan to   891 s       1,171 s     -4.9 ps     +201.3 ps   -3.1 ps     107,5
 placed
 cts            1,216 s     4,275 s     +9.3 ps     +165.9 ps   +9.9 ps     110,225    112,086
 grt            3,215 s     3,547 s     +11.5 ps    +144.5 ps   +12.0 ps    111,259    114,089
+route          3,074 s     4,565 s     +18.6 ps    +151.8 ps   -12.6 ps    111,259    114,089
+eco            463 s       594 s       +39.3 ps    +165.4 ps   -10.5 ps    111,259    114,090
+final          505 s       730 s
+gds            37 s        65 s
 =============  ==========  ==========  ==========  ==========  ==========  =========  =========
 
 Hold repair at the tree found 1,233 endpoints, with a TNS of -14.80 ns
@@ -195,5 +200,173 @@ at global route is +11.5 ps at SS (run10: +13.0 ps). The stages up to
 placement ran beside a CI run on three threads, which explains most of
 their extra 365 s.
 
-Detailed routing, the ECO, the views and the sign-off run of run12 were
-under way at the commit that first holds this record.
+Detailed routing ended with no violation, but the extracted hold is
+negative at both corners: -21.6 ps at SS and -12.6 ps at FF (TNS
+-74.9 ps at FF), where global route read +14.1 and +12.0 ps. The ECO
+moves cells between Vt and adds no buffer, so it took setup from +18.6
+to +39.3 ps at SS with four SLVT cells and five leaf clock buffers to
+SLVT for hold, and left six endpoints under zero::
+
+    before ECO slow: setup 18.6 ps (TNS 0.0), hold -21.6 ps (TNS -21.6)
+    before ECO fast: setup 151.8 ps (TNS 0.0), hold -12.6 ps (TNS -74.9)
+    eco: hold leaf to SLVT: clkbuf_leaf_377_clk_regs (u_env_magnitude/out_mag[0]$_SDFF_PP1_/SI): endpoint hold -21.6 to -14.9 ps, worst hold -21.6 to -14.9 ps, setup 39.3 to 39.3 ps
+    eco: hold leaf to SLVT: clock_macro_0 (u_capture/u_envcap/u_macro/wd_in[13]): endpoint hold -12.6 to -10.5 ps, worst hold -14.9 to -14.9 ps, setup 39.3 to 39.3 ps
+    after Vt swaps slow: setup 39.3 ps (TNS 0.0), hold -14.9 ps (TNS -14.9)
+    after Vt swaps fast: setup 165.4 ps (TNS 0.0), hold -10.5 ps (TNS -52.3)
+    eco: misses remain after Vt swaps (setup margin 20.0 ps, hold margin 6.0 ps)
+
+The two worst paths, timed on the ECO's database with its extraction
+(one session on two threads), show two causes:
+
+- **SS, -14.9 ps, ``scan_in[3]`` to the scan input of
+  ``u_env_magnitude/out_mag[0]``.** The input budget counts from the
+  register nearest the mean arrival, here a register-file entry flop at
+  321.3 ps, while this port register's leaf (``clkbuf_leaf_377``) is at
+  372.8 ps. The tree builder balanced the register tree against the
+  register-file gates, each a gate and two buffer levels deep, by five
+  delay buffers in the register trunk (``delaybuf_20`` to ``24``) and a
+  chain of six ahead of the gates. The tree stage then moved the gates up
+  to match the ungated mean, and the delay buffers stayed, so the trunk
+  is longer than release 1.1's (mean 297 ps at SS) and the spread of its
+  leaves wider.
+- **FF, -10.5 ps, ENVCAP's write data.** ENVCAP's clock comes from its
+  own leaf through the gate and buffer at 283.7 ps, 77.2 ps after the
+  envelope packing register that launches its data (206.5 ps), which
+  sits behind the envelope gate on an early branch of the gate tree.
+  No tap within 100 um was early enough (section 4), and hold repair's
+  buffers, sized with the global-route estimate, came out about 22 ps
+  short once routed.
+
+Both are tree-structure causes, and the ECO, which changes no wiring,
+could not take them out.
+
+6 Sign-off
+==========
+
+``signoff run`` in ``make signoff`` (``--record``, 11 cores) ended
+``SIGNOFF FAIL``: slack fails on hold alone, rtl is open under its
+``tool:`` row as in every run since run6, and every other check passes,
+equiv and gatesim among them with the gated netlist::
+
+    FAIL  slack        30 of 36 items passed, 1727 s
+        fail hold/func/SS: -0.012941 ns (at least 0), scan_in[3] to u_env_magnitude/out_mag[0]$_SDFF_PP1_/SI; 1 of 23084 endpoints miss, by 0.01294 ns in all
+        fail hold/func/TT: -0.005239 ns (at least 0), scan_in[3] to u_env_magnitude/out_mag[0]$_SDFF_PP1_/SI; 4 of 23084 endpoints miss, by 0.01006 ns in all
+        fail hold/func/FF: -0.01055 ns (at least 0), u_capture/envelope_pack[13]$_DFF_P_/QN to u_capture/u_envcap/u_macro/wd_in[13]; 9 of 23084 endpoints miss, by 0.05017 ns in all
+    OPEN  rtl          5 of 6 items passed, 2297 s
+
+The shift mode misses the same three. The run wrote its figures to
+``runs/signoff.csv`` in its clone (``record``: 20 figures written, not
+compared); that copy is not committed, since run12 is not a release, so
+main keeps run11's record.
+The figures of run12 beside run10 and run11 are given below.
+
+=====================================  ============  ============  ============
+Figure                                 run10         run11         run12
+=====================================  ============  ============  ============
+Power, total (estimate)                57.90 mW      57.90 mW      35.70 mW
+Macros, views (estimate)               20.93 mW      20.93 mW      1.33 mW
+Clock network (clk, ring_clk, gates)   6.29 mW       6.29 mW       5.07 mW
+Sequential cells                       8.89 mW       8.90 mW       7.58 mW
+Combinational cells                    4.79 mW       4.79 mW       4.72 mW
+Register file (unit)                   2.10 mW       2.10 mW       0.22 mW
+Setup at SS                            +26.2 ps      +28.6 ps      +41.9 ps
+Hold at SS, TT, FF                     +9.8, +9.5,   +6.2, +9.9,   -12.9, -5.2,
+                                       +3.5 ps       +6.4 ps       -10.6 ps
+Clock-gating setup, hold (worst)       positive      positive      +155.2 ps,
+                                                                   +103.4 ps
+Worst slew                             319.1 ps      308.9 ps      294.2 ps
+Clock-pin slew at TT                   49.0 ps       48.8 ps       30.8 ps
+Port-register skew at SS               26.7 ps       27.4 ps       20.3 ps
+clk skew over registers, SS and FF     52.9, 33.0    52.9, 33.2    49.0, 33.0
+clk insertion, mean at SS and FF       297.1, 190.1  as run10      351.6, 224.1
+Static drop, VDD and VSS               0.72, 1.30%   0.72, 1.30%   0.45, 0.93%
+Placed cells                           114,089       114,090       111,259
+Hold buffers                           1,168         1,169         1,370
+=====================================  ============  ============  ============
+
+The power of each macro's view in run12 is 0.145 to 0.153 mW for the
+capture macros, 0.207 mW for TABLE_A and 0.376 mW for TABLE_B, against
+2.99 mW each in run11, close to the prediction of section 2 (38.3 mW
+with the macro gates alone, 37.0 mW with the register file). The block
+comes out 1.3 mW under that prediction, mostly from the clock tree
+(4.94 mW on clk against 6.19 mW), since the register file's 1,024
+flip-flops and their leaves now switch only on a write. The clock-gating
+figures are the worst slack at an ICG enable over all 48 gates, read from
+the sign-off run's endpoint slacks (``timing/MODE/CORNER/sta.tsv``): at
+SS, TT and FF setup is +155.2, +377.0 and +502.3 ps in func, and hold
++203.0, +141.8 and +103.4 ps in both modes.
+
+The worst slew is 294.2 ps at SS on ``u_lane_regfile/_16642_/B1``, so no
+pin is over the flow's 304 ps, and finding 16 needs no listed pin in
+this run. The register-file nets that run11 had at 308.9 ps are gone
+with the entries' hold multiplexers.
+
+7 Own checks
+============
+
+The project's own checks in ``make signoff`` all passed, each negative
+run failing as it should. The register-file figure is +63.1 ps at SS
+(run11: +28.6 ps) and +404.5 ps at FF, on a read from the sequencer's
+entry register into a lane operand; the write into storage has
++245.5 ps at SS now that the entries have no hold multiplexer. The
+hold buffers by class are given below.
+
+=====================================  ============  ============
+Class                                  run10         run12
+=====================================  ============  ============
+Scan input only                        309           380
+Scan input among others                32            33
+Macro write data                       212           228
+Flop data                              54            64
+Gate input                             561           665
+Total                                  1,168         1,370
+=====================================  ============  ============
+
+The X check passes with the gated macros, and its new damage (no reset
+on ``ring_read_valid``) fails with ``clock_known`` firing. The scan
+shift check passes on all nine chains. SLVT holds 3,007 of 111,259
+cells (2.7%).
+
+8 Targets of release 1.2
+========================
+
+The targets of release 1.2 against run12 are given below. A target that
+three well-founded attempts have missed stays open with its best figure;
+hold and the run time have had one attempt each.
+
+=====================================  ====================  ====================  ======
+Target                                 Limit                 run12                 Met
+=====================================  ====================  ====================  ======
+Sign-off power (estimate)              at most 43.0 mW       35.70 mW              yes
+Setup at SS                            at least +20 ps       +41.9 ps              yes
+Hold, SS, TT and FF, both modes        at least +6 ps        -12.9, -5.2, -10.6    no
+                                                             ps
+Clock-gating setup and hold            positive              +155.2, +103.4 ps     yes
+Worst slew                             under 320 ps          294.2 ps              yes
+Hold buffers                           at most 1,500         1,370                 yes
+Placed cells                           at most 115,000       111,259               yes
+Static drop below release 1.1          VDD 0.72%, VSS 1.30%  0.45, 0.93%               yes
+Checks of release 1.1                  all pass              slack fails           no
+make signoff, clean checkout           under 4 hours         5.32 h (19,168 s)             no
+=====================================  ====================  ====================  ======
+
+The tree stage's FF bound (finding 14) is missed on six macros (section
+4), and the rule that a failing tap is not taken was not followed as
+written.
+
+9 Time
+======
+
+The stage times are in section 5. The tree stage took 4,275 s against
+run10's 1,216 s: each of the 41 timed taps updated the placement
+parasitics and timing of the whole block, about 70 s each on one
+thread. Detailed routing took 4,565 s against 3,074 s, with more
+repair iterations (28,601 violations after the first). The stages up
+to placement ran beside a CI run and took 365 s more than run10's. The
+views took about 8 minutes and the sign-off step, with the own checks
+beside it, 55 minutes (09:10 to 10:05), of which the routing check took
+3,313 s.
+
+The fix for the time is in the tree stage: the trial taps can be timed
+with incremental parasitics on the changed nets, or fewer trials run
+once the ranking accounts for taps that share a net.

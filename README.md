@@ -9,14 +9,14 @@ and feedback, and a fixed-schedule adaptation engine steps the two delay
 estimates and sixteen segment gains and rewrites the shadow table. It is one
 flat ASAP7 block with seven SRAM macros, clocked at 941 ps (1.0625 GHz).
 
-![texel_eta, run11 final layout: macros, the register-file region and the standard cells by unit](runs/layout_run11_floorplan.png)
+![texel_eta, run12 final layout: macros, the register-file region and the standard cells by unit](runs/layout_run12_floorplan.png)
 
-The picture shows the final layout of run11, the latest run of main
-(after release 1.1), on the frozen
+The picture shows the final layout of run12, the latest run of main
+(the release 1.2 candidate, not signed off), on the frozen
 outline (249.48 x 166.32 um), with the seven macros filled and named, the
 register-file region (`lane_cluster`) outlined and the standard cells
 shaded by unit (`make layout-picture`). Its routed wires on M2 to M7 are
-in [runs/layout_run11_routed.png](runs/layout_run11_routed.png).
+in [runs/layout_run12_routed.png](runs/layout_run12_routed.png).
 
 The specification is in [doc/specification.rst](doc/specification.rst),
 the ports and registers in [doc/interface.rst](doc/interface.rst), the
@@ -26,51 +26,46 @@ floorplan and integration notes for the top level in
 
 ## Targets and results
 
-The table gives each target against the figure of run11 (runs/run11.rst),
-a `make signoff` of commit f653b5f at 12 threads in a fresh clone, whose
-stages from synthesis to the clock tree were kept from run10 (commit
-27ba1f3, release 1.1, one pass from an empty build folder) since none of
-their inputs changed; global routing, detailed routing, the ECO, fill,
-GDS, the views and the sign-off run are run11's own. **The block is not
-signed off.** Every sign-off check
-passes except rtl, which is a `tool:` row in signoff/pending, so the
-verdict is `SIGNOFF OPEN` and the release bars fail on that row (section
-Releases). Timing through the macros, the macro power and the IR drop
-rest on the macros' typical-only views and are estimates.
+The table gives each target against the figure of run12 (runs/run12.rst),
+a `make signoff` of commit 8424366 at 12 threads from an empty build
+folder, the release 1.2 candidate with clock gates on the macros and the
+register file. **The block is not signed off, and run12 is not a
+release.** Its sign-off run ends `SIGNOFF FAIL` on hold alone, with rtl
+open under its `tool:` row; release 1.1 (run10, commit 27ba1f3) remains
+the last release (section Releases). Timing through the macros, the
+macro power and the IR drop rest on the macros' typical-only views and
+are estimates.
 
-| Target | Limit | Measured in run11 | Source |
+| Target | Limit | Measured in run12 | Source |
 |---|---|---|---|
-| Setup at SS | 0 | +28.6 ps | signoff slack |
-| Setup at TT, FF | 0 | +126.6 ps, +172.5 ps (outputs; paths into registers +159.6 ps, +192.8 ps) | signoff slack |
-| Hold at SS, TT, FF | 0 (the flow keeps 6 ps) | +6.2 ps, +9.9 ps, +6.4 ps | signoff slack |
-| Slew and capacitance | Liberty (320 ps, 23.04 fF) | no pin over at any corner or mode; worst 308.9 ps, 15.8 fF | signoff electrical |
-| Clock-pin slew at TT | 60 ps | 48.8 ps | signoff clocks |
-| Port-register skew | 47.05 ps (5% of the period) | 27.4 ps at SS | signoff clocks |
-| Static IR drop | 3% a rail | VDD 0.72%, VSS 1.30% (estimate) | signoff ir |
-| Power | about 60 mW (grid sizing) | 57.9 mW (estimate), by group in doc/integration.rst, section 9 | signoff power |
-| DRC | no class beyond a stock block's | pass | signoff drc |
-| Routing | clean | pass, 0 router markers | signoff routing |
-| LVS | clean | pass | signoff lvs |
-| Functional equivalence | final = synthesized = RTL | equiv pass; rtl on the synthesized netlist pass; rtl on the final netlist reports 519 of 11,418 registers (tool row) | signoff equiv and rtl, make rtl-synthesized |
-| Outline | die 41,450 to 41,650 um2, 1.5:1 | 249.48 x 166.32 um, 41,493.5 um2 | signoff goals |
+| Setup at SS | 0 | +41.9 ps | signoff slack |
+| Setup at TT, FF | 0 | +122.8 ps, +167.1 ps | signoff slack |
+| Hold at SS, TT, FF | 0 (the flow keeps 6 ps) | **-12.9 ps, -5.2 ps, -10.6 ps: fails** (14 endpoints; release 1.1: +9.8, +9.5, +3.5 ps) | signoff slack |
+| Clock-gating setup and hold | 0 | at least +155.2 ps and +103.4 ps over 48 gates | signoff slack, timing/MODE/CORNER/sta.tsv |
+| Slew and capacitance | Liberty (320 ps, 23.04 fF) | no pin over at any corner or mode; worst 294.2 ps | signoff electrical |
+| Clock-pin slew at TT | 60 ps | 30.8 ps | signoff clocks |
+| Port-register skew | 47.05 ps (5% of the period) | 20.3 ps | signoff clocks |
+| Static IR drop | 3% a rail | VDD 0.45%, VSS 0.93% (estimate) | signoff ir |
+| Power | about 60 mW (grid sizing) | 35.70 mW (estimate; release 1.1: 57.90 mW), by group in doc/integration.rst, section 9 | signoff power |
+| DRC, LVS | no class beyond a stock block's, clean | pass, pass | signoff drc, lvs |
+| Routing | clean | 0 router markers at the end of detailed routing | `route` stage |
+| Functional equivalence | final = synthesized = RTL | equiv pass; rtl on the synthesized netlist pass; rtl on the final netlist open (tool row) | signoff equiv and rtl, make rtl-synthesized |
+| Outline | die 41,450 to 41,650 um2, 1.5:1 | 249.48 x 166.32 um, 41,493.5 um2 | signoff placement |
 | Global-route overflow | 0 | 0 | `grt` stage |
-| Detailed-route markers | 0 | 0 | `route` stage |
 | Envelope latency | at most 30 cycles | 23 cycles | signoff bench, run workload |
 | Envelope throughput | 983.04 MSps | 983.23 MSps | signoff bench, run workload |
 | Iteration cycles times LANES | at most 32,768 | 8,543 x 3 = 25,629 | signoff bench, run workload |
 | LANES | 3 to 6 | 3 | runs/lanes.rst |
-| Cells | about 50,000 (estimate) | 114,090 placed | signoff placement |
-| Synthesized cells | at most 150,000 (signoff size) | 108,745 | signoff size |
-| Starting utilization | 52% | 52.0% | scripts/utilization.tcl |
-| SLVT share | at most 32% | 2.9% (3,358 of 114,090) | scripts/regfile_lane_slack.tcl |
-| Register-file read and write cycles, setup slack | positive at SS and FF | +28.6 ps SS, +421.2 ps FF, over every path into the lane operand registers (from storage, read address or bypass select) and from lane results into storage | scripts/regfile_lane_slack.tcl |
-| Clock skew over registers, clk | project limit 60 ps | 52.9 ps SS, 33.2 ps FF | scripts/clock_tree_report.tcl |
-| Utilization after routing | region density at most 0.75 | 56.6% core, region 0.610 | scripts/utilization.tcl |
-| Scan chains | every flop, shift without error | 9 chains pass on the final netlist, and the chain view equals them | scripts/scan_shift.py |
-| Hand-off views | read back against the block | Liberty setup and hold arcs within 0.00 ps, clock to output within 0.56 ps, at SS, TT and FF | scripts/views_readback.sh |
-| Coverage | 90% of lines and branches | 99.35% lines, 98.87% branches | signoff coverage |
+| Cells | about 50,000 (estimate) | 111,259 placed | signoff placement |
+| Synthesized cells | at most 150,000 (signoff size) | 106,727 | `synth` stage |
+| SLVT share | at most 32% | 2.7% (3,007 of 111,259) | scripts/regfile_lane_slack.tcl |
+| Register-file read and write cycles, setup slack | positive at SS and FF | +63.1 ps SS, +404.5 ps FF | scripts/regfile_lane_slack.tcl |
+| Clock skew over registers, clk | project limit 60 ps | 49.0 ps SS, 33.0 ps FF | scripts/clock_tree_report.tcl |
+| Scan chains | every flop, shift without error | 9 chains pass on the final netlist | scripts/scan_shift.py |
+| Hand-off views | read back against the block | hold arcs within 0.00 ps, clock to output within 0.58 ps | scripts/views_readback.sh |
+| Coverage | 90% of lines and branches | 99.36% lines, 98.89% branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants |
-| make signoff run time | under 5 hours | run10, one pass from an empty build folder: 3.42 h (12,328 s) at 12 threads, stages 2.7 h, views 6.4 min, sign-off and own checks side by side 38 min; run11 from global routing on: 2.74 h (9,856 s) | runs/run10.rst, runs/run11.rst |
+| make signoff run time | under 5 hours | 5.32 h (19,168 s) | runs/run12.rst |
 
 ## Status
 
@@ -79,8 +74,10 @@ with its tests, the full RTL at LANES = 3 with all seven macros, the
 top-level bench (twelve runs), coverage and mutants in CI, the four-state
 X check, the constraints by mode, the scripted flow from synthesis to GDS
 with its ECO, the hand-off views with their read-back, and the
-integration notes. The RTL is frozen (runs/rtl_freeze.rst); the three
-changes made since, each with its reason, are listed there.
+integration notes, and the clock gates of release 1.2 in the RTL, its
+bench assertions and the tree stage. The RTL is frozen
+(runs/rtl_freeze.rst); the changes made since, each with its reason, are
+listed there.
 
 Closure since run6 went by class, each fix at its cause and each with a
 trial before a run. run7 carried the first round, run8 the rest, and
@@ -124,7 +121,7 @@ Open, and not signed off:
 
 - signoff's rtl check reports 518 registers of the final netlist as
   differing from the RTL in run6, run7 and run8 (519 of 11,418 in run9 to
-  run11),
+  run11; run12 open as well),
   with `scan_en` held, with
   the scan flops' SE pins held as `signoff help logic` documents, and with
   every SE pin held. It passes on the synthesized netlist, and equiv proves
@@ -132,21 +129,20 @@ Open, and not signed off:
   equals the RTL by the two proofs together. It is a `tool:` row in
   signoff/pending; `make rtl-synthesized`, part of `make signoff`, runs the
   check on the synthesized netlist in its place.
-- Hold is +6.2 ps at SS on the scan input `scan_in[3]`, a port path, and
-  +6.4 ps at FF on a write-data pin of REF0, an estimate from the macro's
-  typical-only view (run11; run10: +3.5 ps at FF on a scan link). The
-  flow keeps 6 ps because flat timing at a top level reads hold inside
-  an ASAP7 block 4 to 6 ps worse than the block alone; a top level that
-  reads it worse still needs its own margin (doc/integration.rst,
-  section 6).
-- Two macros keep their leaf clock and 212 hold buffers on their write
-  data: the envelope capture macro, whose read address from
-  `sample_fetch` has 10.5 ps of setup slack after the tree, and `ref0`,
-  whose move would have taken 41 ps of its 46 ps setup slack at SS.
-- The worst slew at SS is 308.9 ps in run11 (run10: 319.1 ps), on two
-  inputs of the register file's read logic whose driver is SLVT already,
-  so the ECO cannot take them under its own 304 ps without routing again.
-- Output setup of `env_data` at SS is +49.2 ps in run11 (run10: +52.3 ps)
+- Release 1.2 (clock gates on the macros and the register file) is not
+  reached: run12 misses hold by 12.9 ps at SS and 5.2 ps at TT on the
+  scan input `scan_in[3]` and by 10.6 ps at FF on ENVCAP's write data
+  (runs/run12.rst, section 5). The tree builder's latency balancing
+  against the register-file gates left delay buffers in the register
+  trunk and the first register of scan chain 3 late, and ENVCAP's gate
+  found no tap early enough within 100 um; the ECO changes no wiring.
+  The tree stage's FF bound on macro arrival is missed on six macros,
+  and the rule that a failing tap is not taken was not followed. Hold at
+  release 1.1 was +6.2 ps at SS on the same port path.
+- run12's `make signoff` took 5.32 h (19,168 s) against the 4-hour target: the
+  tree stage timed 41 candidate taps, each with the whole block's
+  placement parasitics (4,275 s against 1,216 s).
+- Output setup of `env_data` at SS was +49.2 ps in run11 (run10: +52.3 ps)
   against +99.2 ps in run8: a delay cell for the output's hold budget and a scan link on
   the register's output (runs/run10.rst, section 8).
 - The design is about twice the planned cell count (runs/lanes.rst).
@@ -236,6 +232,7 @@ after it.
 | 1.0 | 7f32118 (design, constraints and flow of afbfc5b) | run8 (runs/run8.rst) | `SIGNOFF OPEN`: 28 checks pass, rtl open (`tool:` row); `--release` fails on rtl | first full-size release |
 | 1.1, first record | a4b7bdb (design, constraints and flow of 1510305) | run9 (runs/run9.rst) | `SIGNOFF OPEN`: 27 checks pass, rtl open (`tool:` row), record written; a second run on the same database: 28 pass with the record compared (22 of 22), rtl open; `--release` fails on rtl | hold-buffer recovery: scan chains ordered by clock leaf after the tree, a clock buffer of its own for five macros, HB delay cells in hold repair, an ECO setup margin of 20 ps at SS; the register-file figure covers every path into the lane operand registers; the chain order is handed over as a scan DEF; not one pass, and 28 s over the 4-hour target |
 | 1.1 | 27ba1f3 | run10 (runs/run10.rst) | `SIGNOFF OPEN`: 27 checks pass, rtl open (`tool:` row), record written; two further runs on the same database: 28 pass with the record compared (22 of 22), rtl open; `--release` fails on rtl | the design and flow of the first record, with the views' corner sessions side by side and the own checks in two lanes; one pass from an empty build folder in 3.42 h |
+| 1.2 candidate, not released | 8424366 | run12 (runs/run12.rst) | `SIGNOFF FAIL`: 26 checks pass, slack fails on hold (-12.9 ps SS, -5.2 ps TT, -10.6 ps FF), rtl open (`tool:` row); record not committed | clock gates on the seven macros and the 32 register-file entries, 35.70 mW against 57.90 mW; tree stage with gated macros; 5.32 h from an empty build folder |
 
 Since release 1.1, commits 1166016 and f653b5f raise the margins that
 the block hands over, with no target or limit changed: global route
@@ -253,12 +250,34 @@ cells, 57.90 mW.
 
 Release 1.2 gates the clocks of the seven macros and of the 32
 register-file entries for power (commits 3c64894 and 8424366;
-runs/rtl_freeze.rst, section 6). The bench passes unchanged, and the
-workload opens the capture macros' gates in 0.5 to 0.8% of its cycles
-and the tables' in 2.7 and 8.6%. run12 (runs/run12.rst) builds commit
-8424366 from an empty build folder; its tree stage, global route and
-the figures recorded so far are in that record, with its sign-off
-figures to follow it.
+runs/rtl_freeze.rst, section 6). run12 (runs/run12.rst) built commit
+8424366 from an empty build folder in one `make signoff`, and it is not
+a release: `SIGNOFF FAIL`, with every check of release 1.1 passing
+except slack, whose hold misses by 12.9 ps at SS, 5.2 ps at TT and
+10.6 ps at FF in both modes (14 endpoints), and rtl open as before. Its
+power is 35.70 mW against 57.90 mW, and its other release 1.2 targets
+are given below. The hold misses come from the tree: the tree builder
+balanced the register tree against the register-file gates with delay
+buffers in its trunk, which left the first register of scan chain 3
+51 ps after the register that the input budget counts from at SS, and
+ENVCAP's macro clock arrives 77 ps after its write-data launch at FF,
+since no tap within 100 um of its clock pin is early enough. The ECO
+changes no wiring and could not mend either. The fix is in the tree
+stage (runs/run12.rst, section 3), and release 1.2 stays open until a
+`make signoff` from a clean checkout passes.
+
+| Target of release 1.2 | run10 (1.1) | run11 | run12 | Met in run12 |
+|---|---|---|---|---|
+| Sign-off power (estimate) | 57.90 mW | 57.90 mW | 35.70 mW (macros 1.33 mW of views against 20.93) | yes, at most 43.0 mW |
+| Setup at SS | +26.2 ps | +28.6 ps | +41.9 ps | yes, at least +20 ps |
+| Hold at SS, TT, FF, both modes | +9.8, +9.5, +3.5 ps | +6.2, +9.9, +6.4 ps | -12.9, -5.2, -10.6 ps | no, at least +6 ps |
+| Clock-gating setup and hold | positive | positive | at least +155.2 ps setup and +103.4 ps hold over the 48 gates, every corner and mode | yes |
+| Worst slew | 319.1 ps | 308.9 ps | 294.2 ps, no pin over the flow's 304 ps | yes, under 320 ps |
+| Hold buffers | 1,168 | 1,169 | 1,370 | yes, at most 1,500 |
+| Placed cells | 114,089 | 114,090 | 111,259 | yes, at most 115,000 |
+| Static drop, VDD and VSS | 0.72%, 1.30% | 0.72%, 1.30% | VDD 0.45%, VSS 0.93% (estimate) | yes |
+| Checks that passed in 1.1 | 27 and the record | 27 and the record | all but slack | no |
+| `make signoff` from a clean checkout | 3.42 h | not a clean run | 5.32 h (19,168 s) | no, under 4 hours |
 
 A rerun of the same commit can differ by a few picoseconds once detailed
 routing has run. A `make signoff` of release 1.0's commit from a clean
