@@ -205,7 +205,7 @@ negative at both corners: -21.6 ps at SS and -12.6 ps at FF (TNS
 -74.9 ps at FF), where global route read +14.1 and +12.0 ps. The ECO
 moves cells between Vt and adds no buffer, so it took setup from +18.6
 to +39.3 ps at SS with four SLVT cells and five leaf clock buffers to
-SLVT for hold, and left six endpoints under zero::
+SLVT for hold, and left misses at both corners::
 
     before ECO slow: setup 18.6 ps (TNS 0.0), hold -21.6 ps (TNS -21.6)
     before ECO fast: setup 151.8 ps (TNS 0.0), hold -12.6 ps (TNS -74.9)
