@@ -142,7 +142,6 @@ module adapt_sequencer #(
   logic       marking;
   logic       seeded;
   logic       seed_load;
-  logic       start_held;
   logic       mark_held;
   logic       take_mark;
   logic       take_start;
@@ -151,7 +150,7 @@ module adapt_sequencer #(
   logic [11:0] samples_started;
 
   assign take_mark  = state == STATE_IDLE && (mark_request || mark_held);
-  assign take_start = state == STATE_IDLE && !take_mark && (start || start_held);
+  assign take_start = state == STATE_IDLE && !take_mark && start;
 
   always_comb begin
     state_next = state;
@@ -222,17 +221,10 @@ module adapt_sequencer #(
       marking    <= 1'b0;
       seeded     <= 1'b0;
       seed_load  <= 1'b0;
-      start_held <= 1'b0;
       mark_held  <= 1'b0;
     end else begin
       state <= state_next;
       step  <= step_next;
-
-      if (take_start) begin
-        start_held <= 1'b0;
-      end else if (start) begin
-        start_held <= 1'b1;
-      end
 
       if (take_mark) begin
         mark_held <= 1'b0;
@@ -250,7 +242,14 @@ module adapt_sequencer #(
     end
   end
 
-  assign adapting = state != STATE_IDLE || start_held || mark_held;
+  assign adapting = state != STATE_IDLE || mark_held;
+
+  // No set is pending or being marked when a capture starts an
+  // iteration, so a start always finds the sequencer idle
+  always @(posedge clk) begin
+    if (rst_n)
+      start_taken : assert (!start || take_start);
+  end
 
   // ---------------------------------------------------------------------------
   // Status outputs

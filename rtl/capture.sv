@@ -51,6 +51,7 @@ module capture (
     input  logic [5:0]   set_fb_delay,
     input  logic [44:0]  set_fb_p,
     input  logic         iteration_done,
+    input  logic         shadow_claim,
 
     output logic         pending,
     output logic         capturing,
@@ -59,7 +60,7 @@ module capture (
     output logic         capture_done,
     output logic         capture_error,
     output logic [7:0]   dropped,
-    output logic         capture_complete,
+    output logic         iteration_start,
 
     input  logic         fetch_valid,
     input  logic [2:0]   fetch_macro,
@@ -113,6 +114,8 @@ module capture (
     logic       done_flag;
     logic       error_flag;
     logic       complete;
+    logic       claimed;
+    logic       iterate;
     logic       boundary;
     logic       stays_busy;
     logic       arm_now;
@@ -123,12 +126,19 @@ module capture (
     assign boundary = armed && ref_valid
                    && (!cfg_frame_align || frame_sync || sync_seen);
 
+    // The ring claims the shadow table with a write or a mark, taken
+    // during a capture only while CONTROL.adapt_enable is clear. Every
+    // capture that completes before the capture path is next idle then
+    // starts no iteration, since its rewrite would overwrite the ring's
+    // table. A held trigger arms in the cycle after completion.
+    assign iterate = complete && cfg_adapt_enable && !claimed;
+
     // Busy in the next cycle unless something arms. A queue overflow
     // abandons the capture, which then ends like one without adaptation.
     assign stays_busy = armed
                      || (recording && !complete && !queue_overflow)
                      || (iterating && !iteration_done)
-                     || (complete && cfg_adapt_enable);
+                     || iterate;
 
     // A held trigger arms before a new one, which is then held
     assign arm_now  = !stays_busy && (held || trigger);
@@ -137,6 +147,7 @@ module capture (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             armed         <= 1'b0;
+            claimed       <= 1'b0;
             sync_seen     <= 1'b0;
             recording     <= 1'b0;
             iterating     <= 1'b0;
@@ -146,6 +157,7 @@ module capture (
             error_flag    <= 1'b0;
         end else begin
             armed     <= arm_now || (armed && !boundary);
+            claimed   <= (claimed || shadow_claim) && (armed || recording);
             sync_seen <= armed && !boundary && (sync_seen || frame_sync);
 
             if (boundary)
@@ -153,7 +165,7 @@ module capture (
             else if (complete || queue_overflow)
                 recording <= 1'b0;
 
-            if (complete && cfg_adapt_enable)
+            if (iterate)
                 iterating <= 1'b1;
             else if (iteration_done)
                 iterating <= 1'b0;
@@ -595,7 +607,7 @@ module capture (
     assign capture_done     = done_flag;
     assign capture_error    = error_flag;
     assign dropped          = dropped_count;
-    assign capture_complete = complete;
+    assign iteration_start  = iterate;
 
     // ==============================================================
     // Macro arbitration

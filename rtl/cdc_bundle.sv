@@ -28,8 +28,10 @@ module cdc_bundle #(
     // Source side
     // ==============================================================
 
+    // No transfer starts in reset, so the held word stays put while the
+    // other side may still be copying it.
     logic start;
-    assign start = source_send & ~source_busy & ~source_destination_reset;
+    assign start = source_send & ~source_busy & ~source_destination_reset & source_rst_n;
 
     // Hold register
     always_ff @(posedge source_clk) begin
@@ -107,6 +109,25 @@ module cdc_bundle #(
             destination_data   <= source_held;
             acknowledge_toggle <= ~acknowledge_toggle;
         end
+    end
+
+    // ==============================================================
+    // Checks
+    // ==============================================================
+
+    logic             reset_seen = 1'b0;
+    logic             started;
+    logic [WIDTH-1:0] held_before;
+
+    // The held word changes only on the edge that starts a transfer
+    // outside reset
+    always @(posedge source_clk) begin
+        if (reset_seen && !started)
+            held_kept : assert (source_held === held_before);
+        if (!source_rst_n)
+            reset_seen <= 1'b1;
+        started     <= start && source_rst_n;
+        held_before <= source_held;
     end
 
 endmodule

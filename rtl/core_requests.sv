@@ -54,6 +54,7 @@ module core_requests (
     output logic         withdraw,
     output logic         mark_request,
     input  logic         mark_done,
+    output logic         shadow_claim,
 
     // Shadow table
     output logic         table_request_valid,
@@ -312,11 +313,17 @@ module core_requests (
     // Request execution
     // ==============================================================
 
+    logic         shadow_locked;
     logic         finish;
     logic         finish_done;
     logic         finish_error;
     logic         finish_busy;
     logic [127:0] finish_data;
+
+    // The shadow table waits as a pending set, is being rewritten, or
+    // may be rewritten by the iteration of an armed or recording capture.
+    // A held trigger arms when the iteration before it ends.
+    assign shadow_locked = adapting | pending | (cfg_adapt_enable & capturing);
 
     always_comb begin
         finish       = 1'b0;
@@ -334,8 +341,8 @@ module core_requests (
                     end
                     OP_MARK_PENDING,
                     OP_TABLE_WRITE: begin
-                        finish      = adapting | pending;
-                        finish_busy = adapting | pending;
+                        finish      = shadow_locked;
+                        finish_busy = shadow_locked;
                     end
                     OP_TABLE_READ,
                     OP_REGFILE_READ: begin
@@ -431,6 +438,10 @@ module core_requests (
             mark_request <= starting & (op == OP_MARK_PENDING);
         end
     end
+
+    // A write or mark taken while a capture is on its way keeps the
+    // shadow table for the ring, so that capture starts no iteration
+    assign shadow_claim = starting & (op == OP_TABLE_WRITE || op == OP_MARK_PENDING);
 
     // Access requests are held until taken
     always_ff @(posedge clk) begin

@@ -107,7 +107,7 @@ module texel_eta #(
     logic         capture_done;
     logic         capture_error;
     logic [7:0]   dropped;
-    logic         capture_complete;
+    logic         iteration_start;
     logic         adapting;
     logic         iteration_done;
     logic [15:0]  iterations;
@@ -344,6 +344,7 @@ module texel_eta #(
     logic         withdraw;
     logic         mark_request;
     logic         mark_done;
+    logic         shadow_claim;
     logic         regfile_read_valid;
     logic [4:0]   regfile_read_entry;
     logic         regfile_read_rvalid;
@@ -417,8 +418,9 @@ module texel_eta #(
         .capture_done      (capture_done),
         .capture_error     (capture_error),
         .dropped           (dropped),
-        .capture_complete  (capture_complete),
+        .iteration_start   (iteration_start),
         .iteration_done    (iteration_done),
+        .shadow_claim      (shadow_claim),
         .fetch_valid       (fetch_valid),
         .fetch_macro       (fetch_macro),
         .fetch_window      (fetch_window),
@@ -439,7 +441,6 @@ module texel_eta #(
     // ==============================================================
 
     logic         fetch_start;
-    logic         adapt_start;
     logic         record_valid;
     logic         record_ready;
     logic [15:0]  rec_r_i;
@@ -454,8 +455,6 @@ module texel_eta #(
     logic [15:0]  rec_dr_q;
     logic [15:0]  rec_de;
     logic [3:0]   rec_seg;
-
-    assign adapt_start = capture_complete & cfg_adapt_enable;
 
     sample_fetch u_sample_fetch (
         .clk               (clk),
@@ -523,7 +522,7 @@ module texel_eta #(
       .cfg_steps             (cfg_steps),
       .cfg_target_gain       (cfg_target_gain),
       .cfg_base              (cfg_base),
-      .start                 (adapt_start),
+      .start                 (iteration_start),
       .fetch_start           (fetch_start),
       .record_valid          (record_valid),
       .record_ready          (record_ready),
@@ -735,6 +734,7 @@ module texel_eta #(
         .withdraw             (withdraw),
         .mark_request         (mark_request),
         .mark_done            (mark_done),
+        .shadow_claim         (shadow_claim),
         .table_request_valid  (table_request_valid),
         .table_request_we     (table_request_we),
         .table_request_addr   (table_request_addr),

@@ -45,6 +45,17 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by placement after synthesis"
 
 # ------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------
+
+# The main bench holds twelve runs, the most that it may have. Request
+# rules around an iteration run as a further case of the same testbench.
+[[extra_bench]]
+top      = "texel_eta_tb"
+files    = ["tb/texel_eta_tb.sv"]
+plusargs = ["+test=requests +seed=13"]
+
+# ------------------------------------------------------------------
 # Crossings between clk and ring_clk
 # ------------------------------------------------------------------
 
@@ -79,7 +90,7 @@ reason = "request and acknowledge toggles of cdc_toggle and cdc_bundle"
 scheme = "qualified"
 from   = ["u_core_requests.u_config_crossing.source_held", "u_core_requests.u_status_crossing.source_held"]
 to     = ["u_core_requests.u_config_crossing.destination_data", "u_core_requests.u_status_crossing.destination_data"]
-reason = "cdc_bundle holds its word until the acknowledge returns, and the destination copies it on the synchronised request toggle"
+reason = "cdc_bundle loads its word only when a transfer starts outside reset, so the word is steady from the request toggle until the acknowledge returns or a reset abandons the transfer, and the destination copies it on the synchronised request toggle"
 
 [[crossing]]
 scheme = "qualified"

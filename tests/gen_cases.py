@@ -431,6 +431,7 @@ class Case:
         self.live = False
         self.pending = None
         self.armed = False
+        self.claimed = False
         self.held = False
         self.dropped = 0
         self.running = None
@@ -549,7 +550,7 @@ class Case:
     def await_iteration(self, poll_ns=20000):
         """Wait until the iteration after the running capture has started."""
         self.let_capture_run()
-        if not self.control() & ADAPT_ENABLE:
+        if not self.control() & ADAPT_ENABLE or self.claimed:
             raise ValueError("no iteration follows this capture")
         self.emit("POLL", STATUS, ST_ADAPTING, ST_ADAPTING, poll_ns)
         self.running = "iteration"
@@ -560,7 +561,7 @@ class Case:
         if self.running == "capture":
             self.let_capture_run()
             self.capture_done = True
-            if self.control() & ADAPT_ENABLE:
+            if self.control() & ADAPT_ENABLE and not self.claimed:
                 self.emit("POLL", STATUS, ST_ADAPTING, ST_ADAPTING, poll_ns)
                 self.running = "iteration"
         if self.running == "iteration":
@@ -573,9 +574,7 @@ class Case:
             self.emit("POLL", STATUS, mask, ST_DONE, poll_ns)
         else:
             raise ValueError("nothing to complete")
-        if self.held:
-            self.held = False
-            self.armed = True
+        self.path_next()
 
     def abandon(self, s):
         """The running capture overflowed a queue; traffic stops at sample s, well past it."""
@@ -586,9 +585,15 @@ class Case:
         self.running = None
         self.capture = None
         self.capture_error = True
+        self.path_next()
+
+    def path_next(self):
+        """A held trigger arms when the capture or iteration ends; a claim lasts until the path is idle."""
         if self.held:
             self.held = False
             self.armed = True
+        else:
+            self.claimed = False
 
     def iterate(self, result):
         seed_first = self.first_iteration or bool(self.control() & SEED)
@@ -706,17 +711,30 @@ class Case:
             words = [request_word(TABLE_READ, 0, entry), 0, DONE, expect, 0xFFFFFFFF]
             arg = 1
         else:
-            if self.pending is not None or self.control() & ADAPT_ENABLE:
+            if self.shadow_locked():
                 raise ValueError("a late table write needs a free shadow table")
+            self.claim_shadow()
             self.tables[1 - self.set][entry] = value
             words = [request_word(TABLE_WRITE, 0, entry), value, DONE]
             arg = 1 << 8
         self.emit("LATE", arg | (edges << 16), *words)
 
+    def shadow_locked(self):
+        """The shadow table waits, is rewritten, or may be rewritten by a coming iteration."""
+        capturing = self.armed or self.running == "capture"
+        return (self.running == "iteration" or self.pending is not None
+                or (capturing and bool(self.control() & ADAPT_ENABLE)))
+
+    def claim_shadow(self):
+        """A write or mark taken during a capture: no iteration until the capture path is idle."""
+        if self.armed or self.running == "capture":
+            self.claimed = True
+
     def mark_pending(self):
-        if self.running == "iteration" or self.pending is not None:
+        if self.shadow_locked():
             self.request(MARK_PENDING, outcomes=BUSY)
             return
+        self.claim_shadow()
         config = self.model_config()
         self.regfile = model.mark_pending_entries(self.regfile, config)
         delay, env_weights, dfb, fb_weights = model.mark_pending_set(config)
@@ -728,11 +746,10 @@ class Case:
         self.request(WITHDRAW)
 
     def table_write(self, entry, value):
-        if self.pending is not None or self.running == "iteration":
+        if self.shadow_locked():
             self.request(TABLE_WRITE, 0, entry, value, outcomes=BUSY)
             return
-        if self.running == "capture" and self.control() & ADAPT_ENABLE:
-            raise ValueError("table write between trigger and iteration is ambiguous")
+        self.claim_shadow()
         self.tables[1 - self.set][entry] = value
         self.request(TABLE_WRITE, 0, entry, value)
 
@@ -1885,8 +1902,115 @@ def case_extremes():
     return case
 
 
+def case_requests():
+    rng = random.Random(1313)
+    reference, feedback = small_stimulus(rng, 20.1)
+    used = entries_used(reference)
+    case = Case("requests", 13, reference, feedback)
+    case.gaps(40000, 20000)
+    config = full_config(FRAME_ALIGN | ADAPT_ENABLE, (2 << 10) | 100, 21700,
+                         (1500 << 16) | 700, 16384, smooth_base(rng))
+    case.configure(config)
+    entry = used[len(used) // 2]
+    swap_in(case, 300, smooth_table(rng, used))
+    case.complete()
+    case.poll(ITERATIONS, 0xFFFF, 1)
+
+    # TABLE_WRITE between the trigger of an iteration and its start
+    case.note(1)
+    case.withdraw()
+    case.trigger()
+    case.read_status()
+    case.table_write(entry, 0x5A5A1234)
+    case.table_read(entry)
+    case.frame(case.hold_at + 40)
+    case.hold(case.hold_at + 400)
+    case.wait_held()
+    case.table_write(entry, 0x5A5A5678)
+    case.table_read(entry)
+    case.complete()
+    case.read_status()
+    case.poll(ITERATIONS, 0xFFFF, 2)
+
+    # the same with the iteration's set pending at the trigger, swapped in
+    # at the boundary, and MARK_PENDING while recording
+    case.note(2)
+    case.trigger()
+    case.table_write(entry, 0x5A5A9ABC)
+    case.frame(case.hold_at + 40)
+    case.hold(case.hold_at + 100)
+    case.wait_held()
+    case.read_status()
+    case.table_write(entry, 0x5A5ADEF0)
+    case.mark_pending()
+    case.read_status()
+    case.table_read(entry)
+    case.complete()
+    case.read_status()
+    case.poll(ITERATIONS, 0xFFFF, 3)
+
+    # MARK_PENDING during a capture without adaptation, which is then
+    # enabled: no iteration, and the marked set swaps in next
+    case.note(3)
+    case.withdraw()
+    case.write(CONTROL, FRAME_ALIGN)
+    case.trigger()
+    case.frame(case.hold_at + 40)
+    case.hold(case.hold_at + 100)
+    case.wait_held()
+    case.mark_pending()
+    case.read_status()
+    case.write(CONTROL, FRAME_ALIGN | ADAPT_ENABLE)
+    case.complete()
+    case.read_status()
+    case.poll(ITERATIONS, 0xFFFF, 3)
+    for k in range(0, len(used), 3):
+        case.table_read(used[k])
+    case.write(CONTROL, FRAME_ALIGN)
+    case.trigger()
+    case.frame(case.hold_at + 40)
+    case.complete()
+    case.read_status()
+
+    # TABLE_WRITE while armed and while recording without adaptation, which
+    # is then enabled; the held capture after it does not iterate either
+    case.note(4)
+    case.trigger()
+    case.table_write(entry, 0x0F0F1357)
+    case.frame(case.hold_at + 40)
+    case.hold(case.hold_at + 100)
+    case.wait_held()
+    case.table_write(used[0], 0x0F0F2468)
+    case.write(CONTROL, FRAME_ALIGN | ADAPT_ENABLE)
+    case.trigger()
+    case.read_status()
+    case.table_write(used[1], 0x0F0F3579)
+    case.complete()
+    case.read_status()
+    case.frame(case.hold_at + 40)
+    case.complete()
+    case.read_status()
+    case.poll(ITERATIONS, 0xFFFF, 3)
+    for k in (entry, used[0], used[1]):
+        case.table_read(k)
+
+    # with the capture path idle again, the next capture iterates
+    case.note(5)
+    case.trigger()
+    case.frame(case.hold_at + 40)
+    case.complete()
+    case.read_status()
+    case.poll(ITERATIONS, 0xFFFF, 4)
+    case.table_read(entry)
+
+    case.hold(case.hold_at + 600)
+    case.wait_held()
+    return case
+
+
 RUNS = [case_workload, case_resets, case_sweep, case_ring, case_collide, case_delays,
-        case_review, case_align, case_rfdelay, case_steps, case_extremes, case_overflow]
+        case_review, case_align, case_rfdelay, case_steps, case_extremes, case_overflow,
+        case_requests]
 
 
 def main():
