@@ -48,8 +48,11 @@ stitching, the RTL leaves ``scan_in`` unread and drives ``scan_out`` low.
 
 Timing at the ports, counted in ``clk`` edges:
 
-* a reference sample sampled at edge ``k`` with ``ref_valid`` high appears
-  at ``env_data`` after edge ``k + 23`` (section 3.7 of the specification);
+* with ``D = 0`` and ``mu = 0``, a reference sample sampled at edge ``k``
+  with ``ref_valid`` high appears at ``env_data`` in the output slot of the
+  next valid sample, after edge ``j + 23`` when that sample is sampled at
+  edge ``j`` (``k + 24`` at full rate, sections 3.5 and 3.7 of the
+  specification);
 * an ``env_frame_sync`` pulse sampled at edge ``k`` makes the first valid
   reference sample sampled at edge ``k`` or later the boundary sample,
   when a capture is armed and frame alignment is on.
@@ -83,8 +86,9 @@ Address  Name              Type  Reset       Contents
 =======  ================  ====  ==========  ===========================================
 
 The configuration bundle holds CONTROL, ENV_DELAY, FB_DELAY, STEPS,
-TARGET_GAIN and BASE0 to BASE16. The core clamps FB_DELAY to 3073 to
-64512 when it forms a set. Unused bits read 0.
+TARGET_GAIN and BASE0 to BASE16. The core clamps its copy of FB_DELAY to
+3073 to 64512, so entry 27 and every set take the clamped value. Unused
+bits read 0.
 
 STATUS is the core's status as last received by the ring side, except bit
 16, which is the ring side's own view. Its fields are given below.
@@ -115,7 +119,7 @@ A write to REQUEST starts a split transaction (specification section
 ==  ============  ======  ========  ==========================================
 Op  Name          Select  Address   Result
 ==  ============  ======  ========  ==========================================
-1   TRIGGER       -       -         done when armed or held
+1   TRIGGER       -       -         done when armed, held or dropped
 2   MARK_PENDING  -       -         done when the set is pending
 3   WITHDRAW      -       -         done; drops a pending set if there is one
 4   TABLE_WRITE   -       entry     writes REQ_DATA to the shadow table
@@ -127,8 +131,8 @@ Op  Name          Select  Address   Result
 For CAPTURE_READ the select field is 0 REF0, 1 REF1, 2 FB0, 3 FB1,
 4 ENVCAP. Other op codes and select values end with the error bit.
 REQ_STATUS.busy reports a request that the core refused, as listed in
-section 4. REQ_STATUS.done, .error and .busy clear when the next request
-starts.
+section 4. A refused request ends with busy alone. REQ_STATUS.done,
+.error and .busy clear when the next request starts.
 
 4 Outcomes where requests meet
 ==============================
@@ -150,7 +154,7 @@ CAPTURE_READ during a capture                    Served between capture writes; 
 Table rewrite against ring TABLE_WRITE           Ring writes are answered busy from trigger of an
                                                  iteration to the end of the rewrite, and while a
                                                  set is pending
-TABLE_READ during a rewrite                      Answered busy
+TABLE_READ or REGFILE_READ during an iteration  Answered busy
 Shadow access just after a swap                  Waits until no sample in flight uses that macro
                                                  (at most 15 cycles)
 Trigger during a capture or an iteration         Held as one trigger, armed when the iteration
@@ -161,12 +165,13 @@ env_frame_sync with no capture armed             Ignored
 MARK_PENDING during an iteration or while a      Answered busy
 set is pending
 WITHDRAW with nothing pending                    Done, no effect
-REGFILE_READ during an iteration                 Answered busy
-Any request while the core is in reset           Answered with error
+Any request while the core is in reset           The write to REQUEST is taken, and REQ_STATUS ends
+                                                 with error
 Request open when rst_n asserts                  Closed with error
 Core answer when ring_rst_n asserts              Dropped; the core takes the next request normally
 Write to REQUEST while a request is open         Write answered busy in its packet; nothing changes
 Configuration write during a bundle transfer     Sent by the next transfer when this one ends
-Ring packet cut by low valid                     Forwarded as it came, no effect
+Ring packet cut by low valid                     No effect. The flits up to the cut leave as a whole
+                                                 packet's would (specification section 7.1)
 Ring reset ending inside a packet                Flits ignored and not forwarded until valid low
 ==============================================  ==================================================

@@ -107,8 +107,9 @@ carry the inverted set bit, so that no sample mixes two sets. A third bit,
 sample that starts a new set, and 1 from that sample on.
 
 After ``rst_n`` the set bit is 0, so TABLE_A is active and TABLE_B is the
-shadow. A swap inverts the set bit, so the two macros exchange roles at
-every swap.
+shadow. The active set then has ``D = 0``, ``m = 0``, ``Dfb = 4`` and
+``m_fb = 0``, whatever the configuration holds. A swap inverts the set
+bit, so the two macros exchange roles at every swap.
 
 3.2 Magnitude
 -------------
@@ -189,8 +190,10 @@ marks pending.
 The pipeline stages are listed below. Cycle 0 is the input register, and
 the output register loads at cycle 23, so the latency from input register
 to output register is exactly 23 cycles for every sample, excluding the
-programmed delay of ``D + 1 + mu`` samples. The requirement allows 30; the
-seven spare cycles are kept for timing fixes.
+delay of ``D + 1 + mu`` samples (``D`` and ``mu`` programmed, one sample
+in the Farrow). The requirement allows 30 cycles. At full rate the
+Farrow's sample adds one cycle to the 23, and the six cycles left are kept
+for timing fixes.
 
 =====  ==================================================================
 Cycle  Register loaded
@@ -226,7 +229,9 @@ capture boundary is the first valid reference sample in the input register
 in the same cycle as a registered ``env_frame_sync`` pulse, or later, when
 frame alignment is on (CONTROL.frame_align). With frame alignment off the
 boundary is the first valid reference sample in the input register in the
-cycle after the arm, or later. ``env_frame_sync`` is taken into a port
+cycle after the arm, or later. An armed capture applies CONTROL.frame_align
+as it stands in each cycle, so clearing it while armed starts the capture
+at the next valid sample. ``env_frame_sync`` is taken into a port
 register in the same edge as the reference sample, so a pulse and a sample
 that arrive at the ports in one cycle meet in one cycle.
 
@@ -278,11 +283,14 @@ before the boundary is known. If the inputs break that rule, and feedback
 sample ``Nr + Dfb - 1`` has been in the feedback input register (the port
 register of ``fb_valid``) in the boundary cycle or earlier,
 STATUS.capture_error is set. The capture is not abandoned for it, but its
-feedback slots are not valid for adaptation. Feedback slot ``n`` then
-holds feedback sample ``F + n``, where ``F`` is the first feedback sample
-numbered ``Nr + Dfb`` or higher that is in the feedback input register in
-cycle ``B - 3`` or later (``B`` is the boundary cycle), and section 4.4
-applies with ``F`` in place of ``Nr + Dfb``.
+feedback slots are not valid for adaptation. An iteration still starts if
+CONTROL.adapt_enable is set. Feedback slot ``n`` then holds feedback
+sample ``F + n``, where ``F`` is the first feedback sample numbered
+``Nr + Dfb`` or higher that is in the feedback input register in cycle
+``B - 3`` or later (``B`` is the boundary cycle), and section 4.4 applies
+with ``F`` in place of ``Nr + Dfb``. Feedback samples that reached the
+feedback Farrow before the boundary cycle carry the old set's weights,
+later ones the new set's.
 
 A reference or feedback sample can be ready before its partner (index or
 feedback data) is. The capture holds up to 68 table indices and up to 16
@@ -368,12 +376,13 @@ run at least ``Dfb + 7`` samples ahead of the reference count (11 at
 -----------------
 
 ``sample_fetch`` reads the captures in sample order and builds one record
-per sample ``n`` (0 to 2047). The weighting filter reads 0 outside slots 0
-to 2047. The differences are 0 where a neighbour lies outside, so that the
-capture ends add nothing. The envelope difference is centred on slot
-``n + D + 1``, which holds the envelope formed from sample ``n``'s
-magnitude, because envelope slot ``n`` is driven ``D + 1 + mu`` samples
-after that.
+per sample ``n`` (0 to 2047). In the weighting filter below, the forward
+pass reads ``x`` as 0 outside slots 0 to 2047 and forms ``z`` up to
+``m = 2053``, which the reversed pass reads. The differences are 0 where a
+neighbour lies outside, so that the capture ends add nothing. The envelope
+difference is centred on slot ``n + D + 1``, which holds the envelope
+formed from sample ``n``'s magnitude, because envelope slot ``n`` is
+driven ``D + 1 + mu`` samples after that.
 With ``r`` the reference, ``f`` the feedback scaled to 16 bits (``fb << 4``)
 and ``v`` the envelope capture:
 
@@ -658,17 +667,20 @@ Bits     Field      Values
 A node forwards every flit. A write or read whose node field matches is
 answered in place: the node changes the command to 2 or 3 as the header
 passes. For a read, it replaces the two data flits with the register's
-bits 31:16 and 15:0. For a write, it performs the write once both data
-flits have arrived and replaces them with the write status (bit 0 busy,
-bit 1 error, other bits 0). Other packets pass unchanged.
+bits 31:16 and 15:0. A write's data flits carry bits 31:16 and then 15:0.
+The node performs the write once both have arrived and replaces them with
+the 32-bit write status in the same order (bit 0 busy, bit 1 error, other
+bits 0), so the first answer flit is 0. Other packets pass unchanged.
 
-Low valid ends a packet. A packet cut short by low valid is forwarded as
-it came and has no effect. A fourth consecutive valid flit, and every
-flit after it until valid is low, is forwarded and not decoded. After
-``ring_rst_n`` a node neither decodes nor forwards flits until it has seen
-valid low for one cycle, the last cycle of the reset included. A reset that
-ends inside a packet therefore cannot take a data flit for a header, while
-a packet that starts in the first cycle after the reset is taken. ``ring_out_data`` reads 0 while
+Low valid ends a packet. A packet cut short by low valid has no effect.
+Its flits leave as a whole packet's would up to the cut, so a packet for
+the node carries the answer command in its header. A fourth consecutive
+valid flit, and every flit after it until valid is low, is forwarded and
+not decoded. After ``ring_rst_n`` a node neither decodes nor forwards
+flits until it has seen valid low for one cycle, the last cycle of the
+reset included. A reset that ends inside a packet therefore cannot take a
+data flit for a header, while a packet that starts in the first cycle
+after the reset is taken. ``ring_out_data`` reads 0 while
 ``ring_out_valid`` is low.
 
 7.2 Configuration crossing
@@ -722,7 +734,9 @@ synchronized level. The outcome of each reset alone is given below.
 ``ring_rst_n`` alone:
 
 * Clears ``ring_regs`` to reset values and re-frames every node
-  (section 7.1). An open request is abandoned.
+  (section 7.1). An open request is abandoned. The core sends its status
+  again when the ring reset ends, so STATUS reads 0 only until that
+  transfer arrives.
 * The core keeps running on its last copied configuration. While it sees
   the ring reset, it reloads its last-seen copies of every toggle from the
   synchronizers, so the reset creates no trigger, request or copy, and an

@@ -53,7 +53,7 @@ drop rest on the macros' typical-only views and are estimates.
 | Functional equivalence | final = synthesized = RTL | equiv pass; rtl on the synthesized netlist pass; rtl on the final netlist open (tool row) | signoff equiv and rtl, make rtl-synthesized |
 | Outline | die 41,450 to 41,650 um2, 1.5:1 | 249.48 x 166.32 um, 41,493.5 um2 | signoff placement |
 | Global-route overflow | 0 | 0 | `grt` stage |
-| Envelope latency | at most 30 cycles | 23 cycles | signoff bench, run workload |
+| Envelope latency | at most 30 cycles | 24 cycles at full rate (23 cycles and the Farrow's sample) | signoff bench, run workload |
 | Envelope throughput | 983.04 MSps | 983.23 MSps | signoff bench, run workload |
 | Iteration cycles times LANES | at most 32,768 | 8,543 x 3 = 25,629 | signoff bench, run workload |
 | LANES | 3 to 6 | 3 | runs/lanes.rst |
