@@ -151,9 +151,13 @@ Capture write, adaptation read and ring          Capture write first, then adapt
 readback on one capture macro                    ring readback; a waiting access is served later
 CAPTURE_READ during a capture                    Served between capture writes; returns the word
                                                  as it stands at the read
-Table rewrite against ring TABLE_WRITE           Ring writes are answered busy from trigger of an
-                                                 iteration to the end of the rewrite, and while a
-                                                 set is pending
+TABLE_WRITE or MARK_PENDING during an            Answered busy
+iteration or while a set is pending
+TABLE_WRITE or MARK_PENDING while a capture is   Answered busy if CONTROL.adapt_enable is set.
+armed or recording                               Otherwise taken, and every capture that completes
+                                                 before no capture is armed or recording starts no
+                                                 iteration, even if CONTROL.adapt_enable is set by
+                                                 then (specification section 4.3)
 TABLE_READ or REGFILE_READ during an iteration  Answered busy
 Shadow access just after a swap                  Waits until no sample in flight uses that macro
                                                  (at most 15 cycles)
@@ -162,8 +166,6 @@ Trigger during a capture or an iteration         Held as one trigger, armed when
 Further triggers while one is held               Dropped and counted in STATUS.dropped
 Trigger during rst_n                             Answered with error
 env_frame_sync with no capture armed             Ignored
-MARK_PENDING during an iteration or while a      Answered busy
-set is pending
 WITHDRAW with nothing pending                    Done, no effect
 Any request while the core is in reset           The write to REQUEST is taken, and REQ_STATUS ends
                                                  with error

@@ -303,10 +303,16 @@ that break that rule can overflow either queue (section 4.4).
 -----------------------------
 
 The capture is complete when every stream holds 2,048 samples. If
-CONTROL.adapt_enable is set, an iteration then starts. A trigger that
-arrives while a capture or an iteration is running is held as one pending
-trigger, armed when the iteration (or, without adaptation, the capture)
-ends, or when the capture is abandoned (section 4.4). Further triggers
+CONTROL.adapt_enable is set at that time, an iteration then starts. It
+does not start, and the capture ends like one without adaptation, when
+the ring has written the shadow table or marked a set since the last
+cycle in which no capture was armed or recording (section 6). A set is
+pending at completion only after such a mark, because the boundary swaps
+in a set that is pending at the arm, so an iteration never rewrites a
+table that waits as a pending set. A trigger that arrives while a capture
+or an iteration is running is held as one pending trigger, armed when the
+iteration (or, without adaptation, the capture) ends, or when the capture
+is abandoned (section 4.4). Further triggers
 while one is held are dropped and counted in STATUS.dropped (saturating
 at 255).
 
@@ -640,9 +646,14 @@ its weights. A set becomes pending in one of two ways:
 
 A pending set swaps in at the next capture boundary. While a set is
 pending, ring table writes are answered busy, so a table that is waiting
-never changes. The ring request WITHDRAW drops the pending set; the
-shadow table then takes ring writes again. MARK_PENDING while an
-iteration runs, or while a set is already pending, is answered busy.
+never changes. TABLE_WRITE and MARK_PENDING are also answered busy while a
+capture is armed or recording with CONTROL.adapt_enable set, because its
+iteration will rewrite the shadow table. Taken there with
+CONTROL.adapt_enable clear, they keep the shadow table for the ring, and
+the capture starts no iteration (section 4.3). The ring request WITHDRAW
+drops the pending set; the shadow table then takes ring writes again.
+MARK_PENDING while an iteration runs, or while a set is already pending,
+is answered busy.
 
 7 Control ring and crossings
 ============================
@@ -728,6 +739,9 @@ synchronized level. The outcome of each reset alone is given below.
   REQ_STATUS.error, abandons a bundle transfer in either direction, and
   answers every new request with error until the core reset has ended.
   When it ends, the ring side sends the whole configuration again.
+* A bundle loads its held word only when a transfer starts outside reset,
+  so the status word that the ring side may still be copying when the core
+  reset asserts does not change under the copy.
 * ``env_valid`` stays low and ``env_data`` 0 until the first swap after the
   reset (section 3.1).
 
