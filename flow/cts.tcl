@@ -233,18 +233,22 @@ proc inst_centre {inst} {
 # A new order for one chain: its first and last flops stay, a
 # synchronizer's second stage stays right after its first, and the
 # leaves come in the order of their mean position in the old chain.
-# Inside a leaf the walk goes to the nearest flop not yet taken.
+# Inside a leaf the walk goes to the nearest flop not yet taken. A
+# chain whose last flop is a second stage keeps its first stage just
+# before it.
 proc leaf_order {chain} {
     set first [lindex $chain 0]
     set last  [lindex $chain end]
     set follower {}
     set followers {}
+    set tail {}
     for {set position 0} {$position < [llength $chain] - 1} {incr position} {
         set inst [lindex $chain $position]
         if {[is_first_stage $inst]} {
             set next [lindex $chain [expr {$position + 1}]]
             dict set follower $inst $next
             lappend followers $next
+            if {$next eq $last && $inst ne $first} { set tail $inst }
         }
     }
     set leaves {}
@@ -252,7 +256,8 @@ proc leaf_order {chain} {
     set position 0
     foreach inst $chain {
         incr position
-        if {$inst eq $first || $inst eq $last || [lsearch -exact $followers $inst] >= 0} continue
+        if {$inst eq $first || $inst eq $last || $inst eq $tail
+            || [lsearch -exact $followers $inst] >= 0} continue
         set leaf [[[$inst findITerm CLK] getNet] getName]
         dict lappend leaves $leaf $inst
         dict incr sums $leaf $position
@@ -286,7 +291,8 @@ proc leaf_order {chain} {
             lassign [inst_centre [lindex $order end]] x y
         }
     }
-    if {$last ne $first} { lappend order $last }
+    if {$tail ne ""} { lappend order $tail }
+    if {[lindex $order end] ne $last} { lappend order $last }
     if {[llength $order] != [llength $chain]} {
         error "chain of [llength $chain] flops came out with [llength $order]"
     }
