@@ -142,15 +142,14 @@ module adapt_sequencer #(
   logic       marking;
   logic       seeded;
   logic       seed_load;
-  logic       mark_held;
   logic       take_mark;
   logic       take_start;
   logic       transfer;
   logic       lanes_idle;
   logic [11:0] samples_started;
 
-  assign take_mark  = state == STATE_IDLE && (mark_request || mark_held);
-  assign take_start = state == STATE_IDLE && !take_mark && start;
+  assign take_mark  = state == STATE_IDLE && mark_request;
+  assign take_start = state == STATE_IDLE && start;
 
   always_comb begin
     state_next = state;
@@ -221,16 +220,9 @@ module adapt_sequencer #(
       marking    <= 1'b0;
       seeded     <= 1'b0;
       seed_load  <= 1'b0;
-      mark_held  <= 1'b0;
     end else begin
       state <= state_next;
       step  <= step_next;
-
-      if (take_mark) begin
-        mark_held <= 1'b0;
-      end else if (mark_request) begin
-        mark_held <= 1'b1;
-      end
 
       if (take_mark) begin
         marking <= 1'b1;
@@ -242,13 +234,17 @@ module adapt_sequencer #(
     end
   end
 
-  assign adapting = state != STATE_IDLE || mark_held;
+  assign adapting = state != STATE_IDLE;
 
-  // No set is pending or being marked when a capture starts an
-  // iteration, so a start always finds the sequencer idle
+  // The request rules take MARK_PENDING only with the sequencer idle and
+  // no capture of an iteration under way, and a capture starts an
+  // iteration only with no mark taken since it armed. Each request
+  // therefore finds the sequencer idle and alone.
   always @(posedge clk) begin
-    if (rst_n)
-      start_taken : assert (!start || take_start);
+    if (rst_n) begin
+      start_taken : assert (!start || (take_start && !mark_request));
+      mark_taken  : assert (!mark_request || take_mark);
+    end
   end
 
   // ---------------------------------------------------------------------------
