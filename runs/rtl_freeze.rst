@@ -155,3 +155,47 @@ file's gates, runs ``resets`` and ``sweep`` fail on the entry assertion.
 The synthesized netlist holds 106,727 cells, against 108,752, since the
 entries no longer need their hold multiplexers.
 
+
+7 Request rules and status crossing
+====================================
+
+Three faults of the request rules and of the status crossing change the
+RTL after release 1.2. The bench's own request model in
+``tests/gen_cases.py`` follows the new rules, and the twelve cases of the
+main bench regenerate unchanged. The changes are listed below.
+
+=====================================  ===================================
+Change                                 Reason
+=====================================  ===================================
+TABLE_WRITE and MARK_PENDING are       A table write taken between the
+refused while a capture is armed or    trigger of an iteration and its
+recording with CONTROL.adapt_enable    start was answered done and then
+set (``core_requests``)                overwritten by the rewrite
+A write or mark taken during a         A set marked pending during a
+capture, with adapt_enable clear,      capture, or the table written with
+keeps the shadow table: captures       adapt_enable clear, was rewritten by
+that complete before no capture is     the iteration of a completion with
+armed or recording start no            adapt_enable set by then
+iteration (``capture``)
+``start_held`` and ``mark_held``       The held start ran an iteration
+removed from ``adapt_sequencer``,      over a marked set, and a start and
+with assertions that a start and a     a mark can no longer meet a busy
+mark request find it idle and alone    sequencer
+No transfer starts in reset in         The status hold register reloaded
+``cdc_bundle``, with an assertion      on every clk cycle of a core reset
+that the held word changes only on     while the ring side could copy it
+such a start
+=====================================  ===================================
+
+The new bench case ``requests`` runs as an extra bench of the same
+testbench, since the main bench holds its maximum of twelve runs. On the
+RTL before the change it fails (a TABLE_WRITE while armed ends done, and
+TABLE_READ returns the written word); after it, it passes. The assertion
+in ``cdc_bundle`` fires in run ``resets`` on the RTL before the change
+(``u_status_crossing``, 39,921 ns) and not after it. The two hold paths
+of ``adapt_sequencer`` listed in section 3 as uncovered went with
+``start_held`` and ``mark_held``. On commit 9b26095 the coverage check
+reads 99.60% of lines and 99.17% of branches, the six branches left
+being the unreachable ones of section 3, and the mutant check catches 29
+of 30 and 18 of 20, its survivors being section 4's three (numbered 17,
+105 and 106 in that draw), as run by ``.ci/run`` from a clean clone.
