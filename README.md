@@ -9,14 +9,14 @@ and feedback, and a fixed-schedule adaptation engine steps the two delay
 estimates and sixteen segment gains and rewrites the shadow table. It is one
 flat ASAP7 block with seven SRAM macros, clocked at 941 ps (1.0625 GHz).
 
-![texel_eta, run14 final layout: macros, the register-file region and the standard cells by unit](runs/layout_run14_floorplan.png)
+![texel_eta, run16 final layout: macros, the register-file region and the standard cells by unit](runs/layout_run16_floorplan.png)
 
-The picture shows the final layout of run14, the run of release 1.2,
-on the frozen
+The picture shows the final layout of run16, the run of the request-rule
+RTL, on the frozen
 outline (249.48 x 166.32 um), with the seven macros filled and named, the
 register-file region (`lane_cluster`) outlined and the standard cells
 shaded by unit (`make layout-picture`). Its routed wires on M2 to M7 are
-in [runs/layout_run14_routed.png](runs/layout_run14_routed.png).
+in [runs/layout_run16_routed.png](runs/layout_run16_routed.png).
 
 The specification is in [doc/specification.rst](doc/specification.rst),
 the ports and registers in [doc/interface.rst](doc/interface.rst), the
@@ -26,28 +26,28 @@ floorplan and integration notes for the top level in
 
 ## Targets and results
 
-The table gives each target against the figure of run14 (runs/run14.rst),
-a `make signoff SIGNOFF_RECORD=1` of commit 7d8598f at 12 threads from an
-empty build folder in 3.08 h, the run of release 1.2 with clock gates on
-the macros and the register file. Its sign-off run ends `SIGNOFF OPEN`,
-release 1.1's verdict: 27 checks pass and rtl is open under its `tool:`
-row. **The block is not signed off**: only `SIGNOFF PASS` is, and the
-rtl check stays open as in every release. Of release 1.2's own targets,
-hold at FF is missed (+4.97 ps against +6 ps, open after three runs;
-section Releases). Timing through the macros, the macro power and the IR
-drop rest on the macros' typical-only views and are estimates.
+The table gives each target against the figure of run16 (runs/run16.rst),
+a `make signoff SIGNOFF_RECORD=1` of commit 9b26095 at 12 threads from an
+empty build folder in 4.46 h, the run of the request-rule and
+status-crossing RTL (section Releases). Its sign-off run ends `SIGNOFF
+OPEN`: 27 checks pass and rtl is open under its `tool:` row. **The block
+is not signed off**: only `SIGNOFF PASS` is, and the rtl check stays open
+as in every release. Of the own checks, the clock-tree report fails on
+the skew of `clk` at SS (78.8 ps against 60 ps). Timing through the
+macros, the macro power and the IR drop rest on the macros' typical-only
+views and are estimates.
 
-| Target | Limit | Measured in run14 | Source |
+| Target | Limit | Measured in run16 | Source |
 |---|---|---|---|
-| Setup at SS | 0 | +20.5 ps | signoff slack |
-| Setup at TT, FF | 0 | +109.2 ps, +154.2 ps | signoff slack |
-| Hold at SS, TT, FF | 0 (release 1.2 target: 6 ps) | +19.7 ps, +14.2 ps, +4.97 ps in both modes (run13: +19.6, +17.0, +5.998 ps; release 1.1: +9.8, +9.5, +3.5 ps) | signoff slack |
-| Clock-gating setup and hold | 0 | at least +153.9 ps and +103.2 ps over 48 gates | signoff slack, timing/MODE/CORNER/sta.tsv |
-| Slew and capacitance | Liberty (320 ps, 23.04 fF) | no pin over at any corner or mode; worst 302.9 ps | signoff electrical |
-| Clock-pin slew at TT | 60 ps | 32.7 ps | signoff clocks |
-| Port-register skew | 47.05 ps (5% of the period) | 22.0 ps | signoff clocks |
-| Static IR drop | 3% a rail | VDD 0.45%, VSS 0.92% (estimate) | signoff ir |
-| Power | about 60 mW (grid sizing) | 35.70 mW (estimate; release 1.1: 57.90 mW; run12 by group in doc/integration.rst, section 9) | signoff power |
+| Setup at SS | 0 | +25.9 ps | signoff slack |
+| Setup at TT, FF | 0 | +113.7 ps, +160.3 ps | signoff slack |
+| Hold at SS, TT, FF | 0 (release 1.2 target: 6 ps) | +19.8 ps, +14.1 ps, +6.58 ps in both modes (run14, release 1.2: +19.7, +14.2, +4.97 ps) | signoff slack |
+| Clock-gating setup and hold | 0 | at least +124.8 ps and +91.0 ps over 48 gates | signoff slack, timing/MODE/CORNER/sta.tsv |
+| Slew and capacitance | Liberty (320 ps, 23.04 fF) | no pin over at any corner or mode; worst 289.6 ps | signoff electrical |
+| Clock-pin slew at TT | 60 ps | 33.8 ps | signoff clocks |
+| Port-register skew | 47.05 ps (5% of the period) | 16.4 ps at SS, 8.8 ps from the mean | signoff clocks, scripts/clock_tree_report.tcl |
+| Static IR drop | 3% a rail | VDD 0.44%, VSS 0.94% (estimate) | signoff ir |
+| Power | about 60 mW (grid sizing) | 35.69 mW (estimate; release 1.1: 57.90 mW; run12 by group in doc/integration.rst, section 9) | signoff power |
 | DRC, LVS | no class beyond a stock block's, clean | pass, pass | signoff drc, lvs |
 | Routing | clean | 0 router markers at the end of detailed routing | `route` stage |
 | Functional equivalence | final = synthesized = RTL | equiv pass; rtl on the synthesized netlist pass; rtl on the final netlist open (tool row) | signoff equiv and rtl, make rtl-synthesized |
@@ -57,22 +57,23 @@ drop rest on the macros' typical-only views and are estimates.
 | Envelope throughput | 983.04 MSps | 983.23 MSps | signoff bench, run workload |
 | Iteration cycles times LANES | at most 32,768 | 8,543 x 3 = 25,629 | signoff bench, run workload |
 | LANES | 3 to 6 | 3 | runs/lanes.rst |
-| Cells | about 50,000 (estimate) | 111,287 placed | signoff placement |
-| Synthesized cells | at most 150,000 (signoff size) | 106,727 | `synth` stage |
-| SLVT share | at most 32% | 2.7% (3,016 of 111,287) | scripts/regfile_lane_slack.tcl |
-| Register-file read and write cycles, setup slack | positive at SS and FF | +45.3 ps SS, +397.7 ps FF | scripts/regfile_lane_slack.tcl |
-| Clock skew over registers, clk | project limit 60 ps | 48.9 ps SS, 41.3 ps FF | scripts/clock_tree_report.tcl |
+| Cells | about 50,000 (estimate) | 111,797 placed | signoff placement |
+| Synthesized cells | at most 150,000 (signoff size) | 107,048 | `synth` stage |
+| SLVT share | at most 32% | 2.7% (3,017 of 111,797) | scripts/regfile_lane_slack.tcl |
+| Register-file read and write cycles, setup slack | positive at SS and FF | +101.1 ps SS, +457.4 ps FF | scripts/regfile_lane_slack.tcl |
+| Clock skew over registers, clk | project limit 60 ps | 78.8 ps SS (not met), 47.8 ps FF | scripts/clock_tree_report.tcl |
 | Scan chains | every flop, shift without error | 9 chains pass on the final netlist | scripts/scan_shift.py |
-| Hand-off views | read back against the block | hold arcs within 0.00 ps, clock to output within 0.58 ps | scripts/views_readback.sh |
-| Coverage | 90% of lines and branches | 99.36% lines, 98.89% branches | signoff coverage |
+| Hand-off views | read back against the block | hold arcs within 0.00 ps, clock to output within 0.69 ps | scripts/views_readback.sh |
+| Coverage | 90% of lines and branches | 99.60% lines, 99.17% branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants |
-| make signoff run time | under 5 hours (release 1.2: 4 hours) | 3.08 h (11,080 s), nothing beside it (run13: 5.19 h with trials beside it) | runs/run14.rst |
+| make signoff run time | under 5 hours (release 1.2: 4 hours) | 4.46 h (16,056 s), a CI run beside its first 19 minutes (run14: 3.08 h) | runs/run16.rst |
 
 ## Status
 
 Closed: the specification and interface document, the bit-exact model
 with its tests, the full RTL at LANES = 3 with all seven macros, the
-top-level bench (twelve runs), coverage and mutants in CI, the four-state
+top-level bench (twelve runs, and the request-rule case as an extra
+bench), coverage and mutants in CI, the four-state
 X check, the constraints by mode, the scripted flow from synthesis to GDS
 with its ECO, the hand-off views with their read-back, and the
 integration notes, and the clock gates of release 1.2 in the RTL, its
@@ -130,24 +131,24 @@ Open, and not signed off:
   equals the RTL by the two proofs together. It is a `tool:` row in
   signoff/pending; `make rtl-synthesized`, part of `make signoff`, runs the
   check on the synthesized netlist in its place.
-- Hold at FF is +4.97 ps in release 1.2 (run14) against its +6 ps
-  target, on ENVCAP's write-data pin `wd_in[2]`; the target is open
-  after three runs (run12 -10.6 ps, run13 +5.998 ps, run14 +4.97 ps).
-  The ECO's hold repair times every net on global-route estimates, which
-  read that pin 25.7 ps better than the extraction, so the repair does
-  not see it (runs/run14.rst, section 6). Sign-off's hold check passes
-  at every corner and mode. Since release 1.2, the ECO's hold round also
-  puts a delay cell at each pin that the extraction reads under the
-  margin and the estimate does not; on run14's database that gives
-  sign-off's slack check a pass with hold +6.67 ps at FF (runs/run14.rst,
-  section 7). No run from a clean checkout has carried it yet.
+- The skew of `clk` over its registers is 78.8 ps at SS in run16
+  against the project's own 60 ps limit (run14: 48.9 ps), so
+  `clock-tree-report` fails; signoff's clock checks pass. The cause is
+  not yet traced (runs/run16.rst, section 5; signoff/pending).
+- Hold at FF was +4.97 ps in release 1.2 (run14) against its +6 ps
+  target. run16, the first run from a clean checkout with the ECO's
+  extracted hold round, reads +6.58 ps; two of its three pins under the
+  margin were read over it by the global-route estimate and took a delay
+  cell (runs/run16.rst, section 3).
+- run16 took 4.46 h, over release 1.2's 4-hour target, with global and
+  detailed routing and the ECO's routing 1.7 to 1.8 times run14's.
 - The tree stage's FF bound on macro arrival is missed on four macros in
   run13 and run14, which took the same taps (REF0 0.3 ps, TABLE_B
   0.6 ps, REF1 5.5 ps, ENVCAP 11.6 ps); the smallest miss is kept rather
   than no tap (runs/run13.rst, section 4), and ENVCAP has no tap within
   reach early enough at FF.
-- The ECO's detailed routing stops once with DRT-1231 on a scan-enable
-  pin in every ECO so far (run12 and run13:
+- The ECO's detailed routing stopped once with DRT-1231 on a scan-enable
+  pin in run12, run13 and run14 (run12 and run13:
   `u_core_requests/u_config_crossing/destination_data[289]`, run14:
   `u_ring_regs/base[11][15]`), on a net that the ECO did not free, and
   a second attempt with the nets around the pin freed routes clean; the
@@ -169,8 +170,8 @@ Open, and not signed off:
   converge at the top step in 14 and 25 iterations (specification section
   5.8), not in the 10 of their three expected-failure tests, which stay
   as listed misses.
-- Mutant survivors 17, 104 and 105 and eight uncovered branches are
-  listed with their reasons in runs/rtl_freeze.rst.
+- Three mutant survivors and six uncovered branches, none of which an
+  input can reach, are listed with their reasons in runs/rtl_freeze.rst.
 - texel_eta is one flat level, so sign-off's flat timing across a
   hierarchy has nothing to judge.
 
@@ -190,11 +191,13 @@ make ci
 
 `.ci/run` installs what is missing and runs it. `make ci` runs the model
 tests, `signoff run --only lock,design,bench`, `--only mutants` and
-`--only coverage`, the four-state X check and its negative run, the flow
-through global placement and legalization, the floorplan and scan check
+`--only coverage` (which also run the extra bench case `requests`,
+since the main bench holds its limit of twelve runs), the four-state X
+check and its negative run, the flow through global placement and
+legalization, the floorplan and scan check
 with its negative run, and `signoff run --early` on the legal database.
-It took 20 minutes (1,174 s) from a clean clone with an empty HOME at 12
-threads, on commit 5d08f8a with nothing else running.
+It took 19 minutes (1,117 s) from a clean clone with an empty HOME at 3
+threads, on commit 9b26095, beside a `make signoff` at 12 threads.
 
 `make signoff` builds the flow through routing, the ECO, fill, GDS and the
 hand-off views (the three corners and the scan chains in sessions side by
@@ -245,6 +248,7 @@ after it.
 | 1.2 candidate, not released | 8424366 | run12 (runs/run12.rst) | `SIGNOFF FAIL`: 26 checks pass, slack fails on hold (-12.9 ps SS, -5.2 ps TT, -10.6 ps FF), rtl open (`tool:` row); record not committed | clock gates on the seven macros and the 32 register-file entries, 35.70 mW against 57.90 mW; tree stage with gated macros; 5.32 h from an empty build folder |
 | 1.2 candidate, not released | f98974f | run13 (runs/run13.rst) | `SIGNOFF OPEN`: 27 checks pass, rtl open (`tool:` row); hold +5.998 ps at FF under the +6 ps target, 5.19 h; record not committed | hold ECO with delay cells on the routed database; macro tap trials for all macros at once |
 | 1.2 | 7d8598f (design, constraints and flow of 9f7f31f) | run14 (runs/run14.rst) | `SIGNOFF OPEN`: 27 checks pass, rtl open (`tool:` row), record written; hold +4.97 ps at FF under the +6 ps target, open after three runs; `make signoff` 3.08 h | the ECO's hold margin at 6.5 ps; one pass from an empty build folder, every other target of release 1.2 met |
+| 1.3 candidate, not released | 9b26095 | run16 (runs/run16.rst) | `SIGNOFF OPEN`: 27 checks pass, rtl open (`tool:` row), record written; own clock-tree report fails (clk skew 78.8 ps at SS against 60 ps); 4.46 h | request rules around an iteration (TABLE_WRITE and MARK_PENDING refused while a capture with adapt_enable is armed or recording; a write or mark taken during a capture keeps the shadow table from the iterations of that capture path) and no bundle transfer starting in reset; the tree stage's chain reorder keeps a synchronizer pair at a chain's end; hold +6.58 ps at FF |
 
 Since release 1.1, commits 1166016 and f653b5f raise the margins that
 the block hands over, with no target or limit changed: global route
@@ -317,6 +321,24 @@ pin (runs/run14.rst, section 6). run14 is release 1.2.
 | Static drop, VDD and VSS | 0.72%, 1.30% | 0.72%, 1.30% | VDD 0.45%, VSS 0.93% (estimate) | yes | VDD 0.45%, VSS 0.92% (estimate) | VDD 0.45%, VSS 0.92% (estimate) | yes |
 | Checks that passed in 1.1 | 27 and the record | 27 and the record | all but slack | no | all (rtl open as in 1.1) | all (rtl open as in 1.1), record written | yes |
 | `make signoff` from a clean checkout | 3.42 h | not a clean run | 5.32 h (19,168 s) | no, under 4 hours | 5.19 h (18,699 s), not met | 3.08 h (11,080 s) | yes |
+
+Commits 113e313 and 9b26095 change the RTL for three faults of the
+request rules and of the status crossing (runs/rtl_freeze.rst, section
+7): a table write between the trigger of an iteration and its start was
+answered done and then overwritten, a set marked pending during a capture
+was rewritten by the iteration that the capture started, and the status
+hold register reloaded during a core reset while the ring side could
+copy it. run15 (runs/run15.rst) stopped in the tree stage on a chain that
+ends in a synchronizer pair, fixed in 6986dc9. run16 built 9b26095 from
+an empty build folder with `SIGNOFF_RECORD=1` in 4.46 h and ends `SIGNOFF
+OPEN` with 27 checks passing, rtl open as before and the record written
+(runs/signoff.csv). Hold is +19.8, +14.1 and +6.58 ps at SS, TT and FF in
+both modes, setup +25.9 ps at SS, 35.69 mW. It is not a release: the own
+clock-tree report fails on clk skew at SS, and it misses release 1.2's
+4-hour target. Release 1.2 (run14) remains the last release, and run16's
+database is the best routed one and the source of the hand-off views. No
+earlier ECO or metal-change script lies outside the flow; the ECO stage
+(flow/eco.tcl, flow/eco_hold.tcl) is part of `make signoff`.
 
 A rerun of the same commit can differ by a few picoseconds once detailed
 routing has run. A `make signoff` of release 1.0's commit from a clean
