@@ -64,6 +64,83 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 # ------------------------------------------------------------------
+# Registers on branch nets
+# ------------------------------------------------------------------
+
+# The builder leaves a register now and then on a branch net, beside the
+# buffers that the net drives, so that it is clocked a buffer level ahead
+# of its neighbours. In run16 one such register on a level-4 net of the
+# pipeline gate's tree was the earliest of clk, 24 ps ahead of that
+# tree's leaves at SS once routed, and one on a level-5 net of the
+# ungated tree was the next but a few. Each register on a net that also
+# drives a tree buffer moves down to a leaf net: from the branch net to
+# the nearest buffer it drives, and so on until a net that drives no
+# buffer.
+
+proc tree_buffer_loads {net} {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        # The builder's dummy loads (clkload*) drive no net
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        lappend buffers $inst
+    }
+    return $buffers
+}
+
+proc register_clock_loads {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { lappend pins $iterm }
+    }
+    return $pins
+}
+
+proc nearest_inst {insts x y} {
+    set best ""
+    set best_distance 0
+    foreach inst $insts {
+        lassign [$inst getLocation] ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+set lowered 0
+foreach net [[block] getNets] {
+    set buffers [tree_buffer_loads $net]
+    if {![llength $buffers]} continue
+    set pins [register_clock_loads $net]
+    if {![llength $pins]} continue
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] x y
+        set leaf $net
+        for {set depth 0} {$depth < 32} {incr depth} {
+            set below [tree_buffer_loads $leaf]
+            if {![llength $below]} break
+            set leaf [[[nearest_inst $below $x $y] findITerm Y] getNet]
+            if {$leaf eq "NULL"} { error "clock tree: a tree buffer below [$net getName] drives no net" }
+        }
+        if {[llength [tree_buffer_loads $leaf]]} {
+            error "clock tree: no leaf net below [$net getName] for [plain_name [$pin getInst]]"
+        }
+        $pin disconnect
+        $pin connect $leaf
+        puts "clock tree: [plain_name [$pin getInst]] moved from branch net [$net getName] to leaf net [$leaf getName]"
+        incr lowered
+    }
+}
+puts "clock tree: $lowered registers moved from branch nets to leaf nets"
+
+# ------------------------------------------------------------------
 # Macros on the register tree
 # ------------------------------------------------------------------
 
@@ -435,10 +512,11 @@ proc clock_arrival {pin corner} {
     return $arrival
 }
 
-# Mean arrival at a corner of the ungated registers and of each gate's
+# Arrivals at a corner of the ungated registers and of each gate's, as
+# key -> {mean earliest latest} in ps
 proc gate_arrivals {corner} {
     sta::worst_slack_cmd max
-    set sums {}
+    set stats {}
     foreach pin [all_registers -clock_pins] {
         set db_pin [sta::sta_to_db_pin $pin]
         if {$db_pin eq "NULL" || [[$db_pin getMTerm] getName] ne "CLK"} continue
@@ -448,78 +526,194 @@ proc gate_arrivals {corner} {
         if {$arrival eq ""} continue
         set gate [clock_gate_of $inst]
         set key [expr {$gate eq "" ? "ungated" : [$gate getName]}]
-        if {![dict exists $sums $key]} { dict set sums $key {0.0 0} }
-        lassign [dict get $sums $key] sum count
-        dict set sums $key [list [expr {$sum + $arrival}] [expr {$count + 1}]]
+        if {![dict exists $stats $key]} { dict set stats $key [list 0.0 0 $arrival $arrival] }
+        lassign [dict get $stats $key] sum count earliest latest
+        dict set stats $key [list [expr {$sum + $arrival}] [expr {$count + 1}] \
+            [expr {min($earliest, $arrival)}] [expr {max($latest, $arrival)}]]
     }
-    return [dict map {key pair} $sums { expr {[lindex $pair 0] / [lindex $pair 1]} }]
+    return [dict map {key entry} $stats {
+        list [expr {[lindex $entry 0] / [lindex $entry 1]}] [lindex $entry 2] [lindex $entry 3]
+    }]
 }
 
-# A BUFx2 adds about 13 ps at the fast corner and 20 ps at the slow one,
-# so a gate takes one only when its registers are early by more than
-# half of that at both corners. With the fast corner alone, run7's lanes
-# 1 and 2 came out 24 to 27 ps late at SS, and the skew over the clk
-# registers rose from 54.5 to 83.2 ps at SS.
-set balance_tolerance {fast 6.5 slow 10.0}
-set balance_buffers   0
+# Earliest and latest arrival over all keys of gate_arrivals
+proc arrival_span {stats} {
+    set earliest ""
+    set latest ""
+    dict for {key entry} $stats {
+        lassign $entry mean first last
+        if {$earliest eq "" || $first < $earliest} { set earliest $first }
+        if {$latest eq "" || $last > $latest} { set latest $last }
+    }
+    return [list $earliest $latest]
+}
 
-# A gate whose registers are late by more than about a buffer's delay at
-# both corners moves up one level of the tree, to the input net of the
-# buffer that feeds it. The 32 register-file entry gates, each a gate and
-# a leaf level deeper than the ungated registers, had theirs 6 to 35 ps
-# late at FF and 7 to 51 ps at SS in a trial of the gated design.
+proc span_width {stats} {
+    lassign [arrival_span $stats] earliest latest
+    return [expr {$latest - $earliest}]
+}
+
+proc clock_driver {clock_pin} {
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# A gate takes a delay buffer only when its registers are early by more
+# than the tolerance at both corners, and moves up one level of the tree,
+# to the input net of the buffer that feeds it, only when they are late
+# by more than the late tolerance at both corners. The 32 register-file
+# entry gates, each a gate and a leaf level deeper than the ungated
+# registers, had theirs 6 to 35 ps late at FF and 7 to 51 ps at SS in a
+# trial of the gated design.
+set balance_tolerance {fast 6.5 slow 10.0}
 set late_tolerance    {fast 10.0 slow 15.0}
+
+# Each step is timed before it stays. A BUFx2 ahead of a gate, with the
+# slower edge it gives the gate's clock pin, added 14 ps at FF and 27 ps
+# at SS in run16, about twice the slow tolerance: lanes 1 and 2, early
+# by 13 to 15 ps at SS, came out 12 ps late with their buffers, and 18
+# to 20 ps late once routed, where they set the late end of a clk skew
+# of 78.8 ps at SS. A step stays only if it brings the gate's mean
+# nearer the ungated mean at one corner and no further from it at the
+# other, and leaves the span of all clk register arrivals at SS no wider
+# than before it, each within span_tolerance; a step that fails is
+# undone, and that gate takes no further step.
+set span_tolerance    0.5
+set balance_buffers   0
+set balance_serial    0
 set gates_moved_up    0
+set steps_undone      0
 set vacated_buffers   {}
-for {set pass 1} {$pass <= 8} {incr pass} {
+set steps             {}
+set settled           {}
+set previous_stats    {}
+set last_pass         9
+for {set pass 1} {$pass <= $last_pass} {incr pass} {
+    set stats {}
     set deficits {}
     foreach corner {fast slow} {
-        set means [gate_arrivals $corner]
-        if {![dict exists $means ungated]} { error "clock tree: no ungated register on clk" }
-        set target [dict get $means ungated]
-        dict for {name mean} $means {
+        dict set stats $corner [gate_arrivals $corner]
+        if {![dict exists $stats $corner ungated]} { error "clock tree: no ungated register on clk" }
+        set target [lindex [dict get $stats $corner ungated] 0]
+        dict for {name entry} [dict get $stats $corner] {
             if {$name eq "ungated"} continue
-            dict set deficits $name $corner [expr {$target - $mean}]
+            dict set deficits $name $corner [expr {$target - [lindex $entry 0]}]
         }
     }
-    set inserted 0
-    dict for {name deficit} $deficits {
-        puts [format "clock gate %s: registers early by %.1f ps (fast) and %.1f ps (slow) against the ungated mean" \
-            [string map {\\ {}} $name] [dict get $deficit fast] [dict get $deficit slow]]
+
+    # Steps of the last pass: each judged as if it alone had been taken
+    set undone 0
+    dict for {name step} $steps {
+        lassign $step kind undo before
+        set after [dict get $deficits $name]
+        set trial [dict get $previous_stats slow]
+        set width_before [span_width $trial]
+        dict set trial $name [dict get $stats slow $name]
+        set width_after [span_width $trial]
+        set nearer 1
+        set gain 0
+        foreach corner {fast slow} {
+            set now [expr {abs([dict get $after $corner])}]
+            set was [expr {abs([dict get $before $corner])}]
+            if {$now > $was + $span_tolerance} { set nearer 0 }
+            if {$now < $was} { set gain 1 }
+        }
+        set nearer [expr {$nearer && $gain}]
+        set kept [expr {$nearer && $width_after <= $width_before + $span_tolerance}]
+        puts [format "clock gate %s: %s %s, early by %.1f/%.1f ps (fast/slow) after it against %.1f/%.1f before, clk span at SS %.1f ps against %.1f" \
+            [string map {\\ {}} $name] $kind [expr {$kept ? "kept" : "undone"}] \
+            [dict get $after fast] [dict get $after slow] [dict get $before fast] [dict get $before slow] \
+            $width_after $width_before]
+        if {$kept} continue
         set gate [[block] findInst $name]
-        if {[dict get $deficit fast] < -[dict get $late_tolerance fast]
-            && [dict get $deficit slow] < -[dict get $late_tolerance slow]} {
+        set clock_pin [$gate findITerm CLK]
+        if {$kind eq "delay buffer"} {
+            set buffer $undo
+            set input [[$buffer findITerm A] getNet]
+            set output [[$buffer findITerm Y] getNet]
+            $clock_pin disconnect
+            $clock_pin connect $input
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            incr balance_buffers -1
+        } else {
+            lassign $undo net driver
+            $clock_pin disconnect
+            $clock_pin connect $net
+            set index [lsearch -exact $vacated_buffers $driver]
+            if {$index >= 0} { set vacated_buffers [lreplace $vacated_buffers $index $index] }
+            incr gates_moved_up -1
+        }
+        # The gate's registers are back where they were before the step
+        foreach corner {fast slow} {
+            dict set stats $corner $name [dict get $previous_stats $corner $name]
+        }
+        dict set deficits $name $before
+        dict set settled $name 1
+        incr steps_undone
+        incr undone
+    }
+    set steps {}
+    set previous_stats $stats
+    # Buffers inserted below need the parasitics brought up to date
+    # after the undone steps' edits
+    if {$undone} { estimate_parasitics -placement }
+
+    if {$pass < $last_pass} {
+        # Delay buffers first, since the moves edit the database directly
+        set move_ups {}
+        dict for {name deficit} $deficits {
+            if {[dict exists $settled $name]} continue
+            puts [format "clock gate %s: registers early by %.1f ps (fast) and %.1f ps (slow) against the ungated mean" \
+                [string map {\\ {}} $name] [dict get $deficit fast] [dict get $deficit slow]]
+            set gate [[block] findInst $name]
             set clock_pin [$gate findITerm CLK]
-            set driver ""
-            foreach iterm [[$clock_pin getNet] getITerms] {
-                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            if {[dict get $deficit fast] < -[dict get $late_tolerance fast]
+                && [dict get $deficit slow] < -[dict get $late_tolerance slow]} {
+                dict set move_ups $name $deficit
+                continue
             }
+            if {[dict get $deficit fast] <= [dict get $balance_tolerance fast]
+                || [dict get $deficit slow] <= [dict get $balance_tolerance slow]} continue
+            lassign [pin_centre $clock_pin] x y
+            set buffer_name [format "clock_balance_%d" $balance_serial]
+            set load [get_pins -quiet "[$gate getName]/CLK"]
+            if {![llength $load]} { error "clock tree: no clock pin found for gate $name" }
+            insert_buffer -buffer_cell $cts_balance_buffer -load_pins $load \
+                -location [list [microns $x] [microns $y]] -buffer_name $buffer_name -net_name ${buffer_name}_net
+            set buffer [clock_driver $clock_pin]
+            if {$buffer eq "" || [[$buffer getMaster] getName] ne $cts_balance_buffer} {
+                error "clock tree: the delay buffer ahead of $name is not found"
+            }
+            incr balance_serial
+            incr balance_buffers
+            dict set steps $name [list "delay buffer" $buffer $deficit]
+        }
+        dict for {name deficit} $move_ups {
+            set clock_pin [[[block] findInst $name] findITerm CLK]
+            set driver [clock_driver $clock_pin]
             if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+            set net [$clock_pin getNet]
             set parent [[$driver findITerm A] getNet]
             if {$parent eq "NULL" || [llength [$parent getBTerms]]} continue
             $clock_pin disconnect
             $clock_pin connect $parent
             lappend vacated_buffers $driver
             incr gates_moved_up
-            incr inserted
-            continue
+            dict set steps $name [list "move up" [list $net $driver] $deficit]
         }
-        if {[dict get $deficit fast] <= [dict get $balance_tolerance fast]
-            || [dict get $deficit slow] <= [dict get $balance_tolerance slow]} continue
-        set clock_pin [$gate findITerm CLK]
-        lassign [pin_centre $clock_pin] x y
-        set buffer_name [format "clock_balance_%d" $balance_buffers]
-        set load [get_pins -quiet "[$gate getName]/CLK"]
-        if {![llength $load]} { error "clock tree: no clock pin found for gate $name" }
-        insert_buffer -buffer_cell $cts_balance_buffer -load_pins $load \
-            -location [list [microns $x] [microns $y]] -buffer_name $buffer_name -net_name ${buffer_name}_net
-        incr balance_buffers
-        incr inserted
     }
-    if {!$inserted} break
+    if {![dict size $steps] && !$undone} break
     detailed_placement
     estimate_parasitics -placement
+    if {![dict size $steps]} break
 }
+lassign [arrival_span [dict get $previous_stats slow]] earliest latest
+puts [format "clock tree: clk registers from %.1f to %.1f ps at SS on the placement estimate, a span of %.1f ps" \
+    $earliest $latest [expr {$latest - $earliest}]]
+puts "clock tree: $steps_undone steps undone"
 puts "clock tree: $balance_buffers delay buffers ahead of clock gates, $gates_moved_up gate moves up a level"
 set removed [remove_idle_buffers [lsort -unique $vacated_buffers]]
 puts "clock tree: $removed tree buffers left without loads removed"
