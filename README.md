@@ -95,9 +95,11 @@ run9 the hold-buffer recovery:
 - Static IR (runs/closure_ir.rst): M8 and M9 straps at 10.8 um put two
   straps of each net under every bump pad; VSS 1.30% against 3.02% in
   run6.
-- Gated clock branches (runs/closure_hold_tree.rst): delay buffers ahead
-  of clock gates whose registers are early at both corners; clk skew 53.0
-  ps at SS in run9 (run7, balanced at FF alone: 83.2 ps).
+- Gated clock branches (runs/closure_hold_tree.rst,
+  runs/clock_skew_trace.rst): delay buffers ahead of clock gates whose
+  registers are early at both corners, each step timed and undone if it
+  widens the span of clk register arrivals at SS; registers left on
+  branch nets moved to leaf nets.
 - Hold buffers (runs/closure_hold_tree.rst, section 7): after the tree,
   each scan chain is walked again leaf by leaf, each macro with the setup
   slack for it gets a clock buffer of its own from an earlier net, and
@@ -133,8 +135,10 @@ Open, and not signed off:
   check on the synthesized netlist in its place.
 - The skew of `clk` over its registers is 78.8 ps at SS in run16
   against the project's own 60 ps limit (run14: 48.9 ps), so
-  `clock-tree-report` fails; signoff's clock checks pass. The cause is
-  not yet traced (runs/run16.rst, section 5; signoff/pending).
+  `clock-tree-report` fails; signoff's clock checks pass. The cause lies
+  in the tree stage (runs/clock_skew_trace.rst), and flow/cts.tcl is
+  mended from commit 74cc3bd on; the block has not been laid out with the
+  mend, so the figures here are still run16's (signoff/pending).
 - Hold at FF was +4.97 ps in release 1.2 (run14) against its +6 ps
   target. run16, the first run from a clean checkout with the ECO's
   extracted hold round, reads +6.58 ps; two of its three pins under the
