@@ -85,9 +85,10 @@ lanes under the tolerance, so none of this showed at 48.9 ps.
   buffer that net drives, and on down until a net that drives no buffer.
 - Each balance step (a delay buffer ahead of a gate, or a gate moved up
   a level) is timed in the next pass and stays only if it brings the
-  gate's mean nearer the ungated mean at both corners and leaves the
-  span of the clk register arrivals at SS no wider than before it
-  (within 0.5 ps), judged as if it alone had been taken. A step that
+  gate's mean nearer the ungated mean at one corner and leaves it no
+  more than 0.5 ps further at the other, and leaves the span of the clk
+  register arrivals at SS no more than 0.5 ps wider than before it,
+  judged as if it alone had been taken (``span_tolerance``). A step that
   fails is undone, and its gate takes no further step. The stage prints
   each verdict and the span at SS on the placement estimate.
 
