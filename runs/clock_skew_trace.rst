@@ -114,8 +114,14 @@ its database was timed with placement parasitics as in section 2:
   The late end is now entry gate 8 (385.4 ps), whose move up was undone.
 
 run16's span grew by 18.1 ps from its tree stage to the routed database,
-most of it in lanes 1 and 2. How much this tree grows once routed was not
-measured: no global or detailed routing was run on it.
+most of it in lanes 1 and 2. The trial's tree-stage database was then
+routed globally as the grt stage begins (pin access and ``global_route``
+with the flow's layer adjustments and trunk rule, 3 threads, 1,717 s, no
+repair after it), and ``make clock-tree-report`` read it with the
+global-route estimate: clk skew over registers **50.1 ps at SS** and
+**42.4 ps at FF**, and the check passed. run16's grt database, read the
+same way after that stage's repairs, gave 72.7 ps at SS. Detailed routing
+was not run on the trial.
 
 5 Open
 ======
