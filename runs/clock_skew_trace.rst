@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
 .. clock_skew_trace.rst
-.. The clk skew of run16 traced to the tree stage, and its mend
+.. The clk skew of run16 traced to the tree stage, its mend and run17
 .. ------------------------------------------------------------------
 
 ==============================================================================
-clk skew of run16: traced to the tree stage, mended, not yet laid out again
+clk skew of run16: traced to the tree stage, mended, laid out in run17
 ==============================================================================
 
 1 Miss
@@ -123,10 +123,72 @@ global-route estimate: clk skew over registers **50.1 ps at SS** and
 same way after that stage's repairs, gave 72.7 ps at SS. Detailed routing
 was not run on the trial.
 
-5 Open
+5 Layout with the mend: run17
+=============================
+
+run17 (runs/run17.rst) is ``make signoff`` of e16a236, whose tree stage
+is that of 74cc3bd, from a clean checkout. Its placed database is byte
+for byte the trial's, and its tree stage took the same steps. The clk
+skew over registers, read by ``clock-tree-report`` at each stage:
+
+=====================================================  ========  ========
+Database and parasitics                                SS        FF
+=====================================================  ========  ========
+tree stage, placement estimate                         50.7 ps   39.1 ps
+trial global route before its repair (section 4)       50.1 ps   42.4 ps
+global-route stage after its repair, estimate          60.3 ps   43.9 ps
+routed, extracted before the ECO                       59.3 ps   41.5 ps
+final, with the final SPEF (make signoff)              59.3 ps   41.5 ps
+=====================================================  ========  ========
+
+The check passes on the final database, by 0.7 ps at SS. Both ends of
+the SS span lie behind register-file entry gates: entry 30 early
+(289.4 ps routed), which read early by 2.7 ps at FF and 16.1 ps at SS in
+the tree stage and so took no delay buffer (that needs both corners over
+the tolerance), and entry 8 late (348.7 ps), whose move up was undone
+(section 4). Entry 8 is also the late end at FF.
+
+The global-route stage's repair widened the SS span by 10 ps. The gates
+of lane 2 and of entries 8 and 30, and the buffers that feed them,
+stand at the same places and are the same cells before and after the
+repair (other clock cells were not compared); the change is in the
+global routes of the nets that feed the gates. Entry 30 came 5.4 ps
+earlier and entry 8 4.8 ps later. Lane 2 came 21.5 ps earlier at SS
+and 21.7 ps at FF: its gate hangs on ``clknet_leaf_9_clk``, a net of a
+BUFx8 leaf buffer that also feeds the lane 1 gate, the envelope gate's
+delay buffer and register-file entry gates, and the wire load of that
+net fell from 34.5 to 29.4 fF between the two routes, which took 24 ps
+off the stretch from the buffer to the gate's output.
+
+6 A further step rule, tried
+============================
+
+A second rule was tried at the tree stage on run17's placed database
+(3 threads, in a separate build folder), with three changes: a step
+tried when a gate is off at either corner, not only at both; a step kept
+when it brings the gate nearer at one corner and leaves the wider of the
+two corners' spans no more than 0.5 ps wider (with no bound on the
+gate's own mean at the other corner); and no move up past a gate's own
+delay buffer. It took 16 delay buffers and 36 moves up against 3 and 9.
+
+=====================================================  ========  ========
+clk skew over registers                                SS        FF
+=====================================================  ========  ========
+tree stage, placement estimate                         43.0 ps   26.9 ps
+global route before repair, estimate                   57.8 ps   39.8 ps
+=====================================================  ========  ========
+
+It was narrower at the tree stage and wider at global route than the
+rule in the flow (50.1 ps at SS): lane 2 kept a delay buffer and came
+out at the late end (408.5 ps against entry 30's 350.6 ps), the pattern
+that run16's lanes showed. The rule was not taken into the flow.
+
+7 Open
 ======
 
-The block has not been laid out again with the mend: a run from a clean
-checkout takes about four hours and did not fit in the time left, so
-run16 stays the latest layout, ``clock-tree-report`` still fails on it,
-and the ``clock_tree_report`` row stays in ``signoff/pending``.
+- The SS span meets the limit by 0.7 ps, and its ends move by 5 to
+  22 ps between global routes of one placement. The tree stage judges
+  steps on the placement estimate, which does not see the routes of the
+  nets that feed the gates; those nets are long and shared by several
+  gates. Feeding each gate from a net of its own, driven from beside it,
+  was not tried.

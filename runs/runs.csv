@@ -22,3 +22,4 @@ run12_final,final,39.3,0.0,165.4,-10.5,0,0,111259,9581,14328.4,39715.9,0.5553,0.
 run13_final,final,20.9,0.0,153.2,6.0,0,0,111404,9726,14343.6,39715.9,0.5557,0.0182
 run14_final,final,21.2,0.0,153.1,5.0,0,0,111287,9609,14329.5,39715.9,0.5553,0.0271
 run16_final,final,20.7,0.0,157.6,6.6,0,0,111797,9838,14349.6,39715.9,0.5558,0.0270
+run17_final,final,26.4,0.0,157.6,4.7,0,0,111762,9803,14346.2,39715.9,0.5557,0.0255

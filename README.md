@@ -9,14 +9,14 @@ and feedback, and a fixed-schedule adaptation engine steps the two delay
 estimates and sixteen segment gains and rewrites the shadow table. It is one
 flat ASAP7 block with seven SRAM macros, clocked at 941 ps (1.0625 GHz).
 
-![texel_eta, run16 final layout: macros, the register-file region and the standard cells by unit](runs/layout_run16_floorplan.png)
+![texel_eta, run17 final layout: macros, the register-file region and the standard cells by unit](runs/layout_run17_floorplan.png)
 
-The picture shows the final layout of run16, the run of the request-rule
-RTL, on the frozen
+The picture shows the final layout of run17, the run of the request-rule
+RTL with the mended tree stage, on the frozen
 outline (249.48 x 166.32 um), with the seven macros filled and named, the
 register-file region (`lane_cluster`) outlined and the standard cells
 shaded by unit (`make layout-picture`). Its routed wires on M2 to M7 are
-in [runs/layout_run16_routed.png](runs/layout_run16_routed.png).
+in [runs/layout_run17_routed.png](runs/layout_run17_routed.png).
 
 The specification is in [doc/specification.rst](doc/specification.rst),
 the ports and registers in [doc/interface.rst](doc/interface.rst), the
@@ -26,28 +26,28 @@ floorplan and integration notes for the top level in
 
 ## Targets and results
 
-The table gives each target against the figure of run16 (runs/run16.rst),
-a `make signoff SIGNOFF_RECORD=1` of commit 9b26095 at 12 threads from an
-empty build folder in 4.46 h, the run of the request-rule and
-status-crossing RTL (section Releases). Its sign-off run ends `SIGNOFF
-OPEN`: 27 checks pass and rtl is open under its `tool:` row. **The block
-is not signed off**: only `SIGNOFF PASS` is, and the rtl check stays open
-as in every release. Of the own checks, the clock-tree report fails on
-the skew of `clk` at SS (78.8 ps against 60 ps). Timing through the
+The table gives each target against the figure of run17 (runs/run17.rst),
+a `make signoff SIGNOFF_RECORD=1` of commit e16a236 at 12 threads from an
+empty build folder in 4.52 h, the request-rule and status-crossing RTL
+of run16 with the tree stage mended for clock skew (section Releases).
+Its sign-off run ends `SIGNOFF OPEN`: 27 checks pass and rtl is open
+under its `tool:` row. **The block is not signed off**: only `SIGNOFF
+PASS` is, and the rtl check stays open as in every release. Every own
+check and its negative run passes. Timing through the
 macros, the macro power and the IR drop rest on the macros' typical-only
 views and are estimates.
 
-| Target | Limit | Measured in run16 | Source |
+| Target | Limit | Measured in run17 | Source |
 |---|---|---|---|
-| Setup at SS | 0 | +25.9 ps | signoff slack |
-| Setup at TT, FF | 0 | +113.7 ps, +160.3 ps | signoff slack |
-| Hold at SS, TT, FF | 0 (release 1.2 target: 6 ps) | +19.8 ps, +14.1 ps, +6.58 ps in both modes (run14, release 1.2: +19.7, +14.2, +4.97 ps) | signoff slack |
+| Setup at SS | 0 | +24.5 ps | signoff slack |
+| Setup at TT, FF | 0 | +112.1 ps, +156.3 ps | signoff slack |
+| Hold at SS, TT, FF | 0 (release 1.2 target: 6 ps) | +27.2 ps, +17.7 ps, +4.74 ps in both modes (6 ps target not met at FF; run16: +6.58 ps; run14, release 1.2: +4.97 ps) | signoff slack |
 | Clock-gating setup and hold | 0 | at least +124.8 ps and +91.0 ps over 48 gates | signoff slack, timing/MODE/CORNER/sta.tsv |
-| Slew and capacitance | Liberty (320 ps, 23.04 fF) | no pin over at any corner or mode; worst 289.6 ps | signoff electrical |
-| Clock-pin slew at TT | 60 ps | 33.8 ps | signoff clocks |
-| Port-register skew | 47.05 ps (5% of the period) | 16.4 ps at SS, 8.8 ps from the mean | signoff clocks, scripts/clock_tree_report.tcl |
+| Slew and capacitance | Liberty (320 ps, 23.04 fF) | no pin over at any corner or mode; worst 298.6 ps | signoff electrical |
+| Clock-pin slew at TT | 60 ps | 27.1 ps | signoff clocks |
+| Port-register skew | 47.05 ps (5% of the period) | 22.7 ps at SS, 14.4 ps from the mean | signoff clocks, scripts/clock_tree_report.tcl |
 | Static IR drop | 3% a rail | VDD 0.44%, VSS 0.94% (estimate) | signoff ir |
-| Power | about 60 mW (grid sizing) | 35.69 mW (estimate; release 1.1: 57.90 mW; run12 by group in doc/integration.rst, section 9) | signoff power |
+| Power | about 60 mW (grid sizing) | 35.68 mW (estimate; release 1.1: 57.90 mW; run12 by group in doc/integration.rst, section 9) | signoff power |
 | DRC, LVS | no class beyond a stock block's, clean | pass, pass | signoff drc, lvs |
 | Routing | clean | 0 router markers at the end of detailed routing | `route` stage |
 | Functional equivalence | final = synthesized = RTL | equiv pass; rtl on the synthesized netlist pass; rtl on the final netlist open (tool row) | signoff equiv and rtl, make rtl-synthesized |
@@ -57,16 +57,16 @@ views and are estimates.
 | Envelope throughput | 983.04 MSps | 983.23 MSps | signoff bench, run workload |
 | Iteration cycles times LANES | at most 32,768 | 8,543 x 3 = 25,629 | signoff bench, run workload |
 | LANES | 3 to 6 | 3 | runs/lanes.rst |
-| Cells | about 50,000 (estimate) | 111,797 placed | signoff placement |
+| Cells | about 50,000 (estimate) | 111,762 placed | signoff placement |
 | Synthesized cells | at most 150,000 (signoff size) | 107,048 | `synth` stage |
-| SLVT share | at most 32% | 2.7% (3,017 of 111,797) | scripts/regfile_lane_slack.tcl |
-| Register-file read and write cycles, setup slack | positive at SS and FF | +101.1 ps SS, +457.4 ps FF | scripts/regfile_lane_slack.tcl |
-| Clock skew over registers, clk | project limit 60 ps | 78.8 ps SS (not met), 47.8 ps FF | scripts/clock_tree_report.tcl |
+| SLVT share | at most 32% | 2.6% (2,855 of 111,762) | scripts/regfile_lane_slack.tcl |
+| Register-file read and write cycles, setup slack | positive at SS and FF | +110.8 ps SS, +476.6 ps FF | scripts/regfile_lane_slack.tcl |
+| Clock skew over registers, clk | project limit 60 ps | 59.3 ps SS, 41.5 ps FF | scripts/clock_tree_report.tcl |
 | Scan chains | every flop, shift without error | 9 chains pass on the final netlist | scripts/scan_shift.py |
 | Hand-off views | read back against the block | hold arcs within 0.00 ps, clock to output within 0.69 ps | scripts/views_readback.sh |
 | Coverage | 90% of lines and branches | 99.60% lines, 99.17% branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants |
-| make signoff run time | under 5 hours (release 1.2: 4 hours) | 4.46 h (16,056 s), a CI run beside its first 19 minutes (run14: 3.08 h) | runs/run16.rst |
+| make signoff run time | under 5 hours (release 1.2: 4 hours) | 4.52 h (16,272 s), with 3-thread trials beside it from the tree stage to the ECO (run16: 4.46 h, run14: 3.08 h) | runs/run17.rst |
 
 ## Status
 
@@ -133,19 +133,20 @@ Open, and not signed off:
   equals the RTL by the two proofs together. It is a `tool:` row in
   signoff/pending; `make rtl-synthesized`, part of `make signoff`, runs the
   check on the synthesized netlist in its place.
-- The skew of `clk` over its registers is 78.8 ps at SS in run16
-  against the project's own 60 ps limit (run14: 48.9 ps), so
-  `clock-tree-report` fails; signoff's clock checks pass. The cause lies
-  in the tree stage (runs/clock_skew_trace.rst), and flow/cts.tcl is
-  mended from commit 74cc3bd on; the block has not been laid out with the
-  mend, so the figures here are still run16's (signoff/pending).
-- Hold at FF was +4.97 ps in release 1.2 (run14) against its +6 ps
-  target. run16, the first run from a clean checkout with the ECO's
-  extracted hold round, reads +6.58 ps; two of its three pins under the
-  margin were read over it by the global-route estimate and took a delay
-  cell (runs/run16.rst, section 3).
-- run16 took 4.46 h, over release 1.2's 4-hour target, with global and
-  detailed routing and the ECO's routing 1.7 to 1.8 times run14's.
+- The skew of `clk` over its registers is 59.3 ps at SS in run17
+  against the project's own 60 ps limit, a margin of 0.7 ps. Its ends
+  are register-file entry gates whose arrivals move by up to 5 ps, and
+  lane gates by up to 22 ps, between global routes of one placement,
+  which the tree stage's placement estimate does not see
+  (runs/clock_skew_trace.rst, sections 5 to 7).
+- Hold at FF is +4.74 ps in run17 against release 1.2's +6 ps target
+  (run16: +6.58 ps, run14: +4.97 ps). The worst pin is an ENVCAP
+  write-data input, whose timing rests on the typical-only view; the
+  ECO's extracted hold round read it over its 6.5 ps margin
+  (runs/run17.rst, section 4).
+- run17 took 4.52 h and run16 4.46 h, over release 1.2's 4-hour target;
+  run16's global and detailed routing and ECO routing took 1.7 to 1.8
+  times run14's, which was not traced.
 - The tree stage's FF bound on macro arrival is missed on four macros in
   run13 and run14, which took the same taps (REF0 0.3 ps, TABLE_B
   0.6 ps, REF1 5.5 ps, ENVCAP 11.6 ps); the smallest miss is kept rather
@@ -253,6 +254,7 @@ after it.
 | 1.2 candidate, not released | f98974f | run13 (runs/run13.rst) | `SIGNOFF OPEN`: 27 checks pass, rtl open (`tool:` row); hold +5.998 ps at FF under the +6 ps target, 5.19 h; record not committed | hold ECO with delay cells on the routed database; macro tap trials for all macros at once |
 | 1.2 | 7d8598f (design, constraints and flow of 9f7f31f) | run14 (runs/run14.rst) | `SIGNOFF OPEN`: 27 checks pass, rtl open (`tool:` row), record written; hold +4.97 ps at FF under the +6 ps target, open after three runs; `make signoff` 3.08 h | the ECO's hold margin at 6.5 ps; one pass from an empty build folder, every other target of release 1.2 met |
 | 1.3 candidate, not released | 9b26095 | run16 (runs/run16.rst) | `SIGNOFF OPEN`: 27 checks pass, rtl open (`tool:` row), record written; own clock-tree report fails (clk skew 78.8 ps at SS against 60 ps); 4.46 h | request rules around an iteration (TABLE_WRITE and MARK_PENDING refused while a capture with adapt_enable is armed or recording; a write or mark taken during a capture keeps the shadow table from the iterations of that capture path) and no bundle transfer starting in reset; the tree stage's chain reorder keeps a synchronizer pair at a chain's end; hold +6.58 ps at FF |
+| 1.3 candidate, not released | e16a236 (flow of 74cc3bd) | run17 (runs/run17.rst) | `SIGNOFF OPEN`: 27 checks pass, rtl open (`tool:` row), record written; every own check passes (clk skew 59.3 ps at SS); hold +4.74 ps at FF under the +6 ps target; 4.52 h | tree stage: registers off branch nets, each balance step timed and undone when it widens the SS span of clk register arrivals |
 
 Since release 1.1, commits 1166016 and f653b5f raise the margins that
 the block hands over, with no target or limit changed: global route
@@ -336,13 +338,19 @@ copy it. run15 (runs/run15.rst) stopped in the tree stage on a chain that
 ends in a synchronizer pair, fixed in 6986dc9. run16 built 9b26095 from
 an empty build folder with `SIGNOFF_RECORD=1` in 4.46 h and ends `SIGNOFF
 OPEN` with 27 checks passing, rtl open as before and the record written
-(runs/signoff.csv). Hold is +19.8, +14.1 and +6.58 ps at SS, TT and FF in
-both modes, setup +25.9 ps at SS, 35.69 mW. It is not a release: the own
-clock-tree report fails on clk skew at SS, and it misses release 1.2's
-4-hour target. Release 1.2 (run14) remains the last release, and run16's
-database is the best routed one and the source of the hand-off views. No
-earlier ECO or metal-change script lies outside the flow; the ECO stage
-(flow/eco.tcl, flow/eco_hold.tcl) is part of `make signoff`.
+(runs/signoff.csv), but its own clock-tree report fails on clk skew at
+SS (78.8 ps). Commit 74cc3bd mends the tree stage for that
+(runs/clock_skew_trace.rst), and run17 built e16a236, which carries it,
+from an empty build folder with `SIGNOFF_RECORD=1` in 4.52 h. It ends
+`SIGNOFF OPEN` with 27 checks passing, rtl open as before, the record
+written (runs/signoff.csv) and every own check passing, clk skew 59.3 ps
+at SS. Hold is +27.2, +17.7 and +4.74 ps at SS, TT and FF in both modes,
+setup +24.5 ps at SS, 35.68 mW. It is not a release: hold at FF misses
+release 1.2's +6 ps target, and the run misses its 4-hour target.
+Release 1.2 (run14) remains the last release, and run17's database is
+the best routed one and the source of the hand-off views. No ECO or
+metal-change script lies outside the flow; the ECO stage (flow/eco.tcl,
+flow/eco_hold.tcl) is part of `make signoff`.
 
 A rerun of the same commit can differ by a few picoseconds once detailed
 routing has run. A `make signoff` of release 1.0's commit from a clean
